@@ -279,8 +279,11 @@ shifts are arithmetic, and ``sat16`` limits to 16 bits.
    ``s = 256 >> p``. For each ``i`` with bit ``s`` of ``i`` clear, ``a =
    x[i]``, ``b = x[i+s]``, twiddle index ``k = (i mod s) << p``, ``W =
    (TWC[k], +TWS[k])``:
-   ``x[i] = (a + b + 1) >> 1`` and ``x[i+s] = sat16((d W + 2^14) >> 15)``
-   with ``d = a - b`` and the complex product formed before the shift.
+   ``x[i] = (a + b + r) >> 1`` with ``r = ((a + b) >> 1) & 1`` for each
+   part, which rounds halves to even, and ``x[i+s] = sat16((d W + 2^14) >>
+   15)`` with ``d = a - b`` and the complex product formed before the shift.
+   Rounding halves upward in the sum branch would add a bias that collects
+   in tap 0 and returns as an offset of every estimate.
    ``TWC[k] = round(16384 cos(2 pi k / 512))``, ``TWS[k] = round(16384 sin(2
    pi k / 512))``. Tap ``q`` is then held at ``x[bitrev9(q)]``.
 3. Tap power. ``pw[q] = re^2 + im^2``, an unsigned 32-bit value.
@@ -345,8 +348,8 @@ Offset   Name          Access  Reset      Content
 =======  ============  ======  =========  ====================================
 0x00     ``ID``        RO      0x43480100 Block identifier and version
 0x04     ``CTRL``      RW      0          [0] configured
-0x08     ``NID0``      RW      0          [9:0] ``N_ID`` for ``n = 0``
-0x0C     ``NID1``      RW      0          [9:0] ``N_ID`` for ``n = 1``
+0x08     ``NID0``      RW      0          [15:0] ``N_ID`` for ``n = 0``
+0x0C     ``NID1``      RW      0          [15:0] ``N_ID`` for ``n = 1``
 0x10     ``TILECFG``   RW      0x00031440 [7:0] thr, unsigned 4.4;
                                           [11:8] shift; [14:12] neighbours;
                                           [17:16] passes

@@ -1,0 +1,181 @@
+======================
+Design Review Record
+======================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by working concrete cases through
+it: traffic, limits, errors, mode changes and the budgets. Each finding below
+was shown with a failing case. The fix is now part of the Channel Estimator
+Specification or the Interface Datasheet, and each row names the testbench
+run or script that covers it. A row stays open until that run passes.
+
+The following table records findings R1 to R12 from the review and N1 to N4,
+which were found afterwards by reading the plan against the same cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 31 16 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - High
+     - With antennas ``8t`` to ``8t+7`` on tile ``t``, blocks in ascending
+       antenna order all go to tile 0, which stalls the stream while seven
+       tiles idle. A symbol of four layers took about 1.1 M cycles against a
+       slot of 531,250.
+     - Antenna ``a`` goes to tile ``a mod 8``. The block order for which
+       throughput holds is stated (Interface Datasheet, section 3.5), and the
+       collector grants only tiles with a segment ready.
+     - workload, port_order, backpressure
+     - open
+   * - R2
+     - High
+     - The receiver could load only behind the transmitter in the same bank,
+       so a block followed by silence never left the tile, or the next block
+       deadlocked.
+     - Each bank has its own state. A done bank drains at once, and the
+       receiver loads a free or draining bank.
+     - lone (N = 1 to 3 blocks to one tile, all out within N x 3,300 + 5
+       cycles)
+     - open
+   * - R3
+     - High
+     - ``axi_clk`` was divided inside the top with no phase at the boundary.
+       A master on the other phase saw 941 ps instead of 1,882 ps, which STA
+       could not show, and a divider reset broke either the joint or the
+       core-only reset.
+     - Port ``axi_clk_en`` from the chip's clock controller enables the
+       clock gate, so the phase is fixed at the boundary and the divider has
+       no state or reset.
+     - reset runs (release on odd and even edges, access in the first cycle
+       after), STA of ``s_axi_*`` on ``axi_clk``
+     - open
+   * - R4
+     - High
+     - Header and tag had no CDM group or n_SCID, so ports 0 and 2 of one
+       antenna carried the same tag, and a second UE with another n_SCID was
+       descrambled with the wrong sequence.
+     - Header and tag carry the port and n_SCID, which selects ``NID0`` or
+       ``NID1``, and ``c_init`` is computed for every block.
+     - nscid
+     - open
+   * - R5
+     - Medium
+     - A 16-bit linear profile with a truncating shift stalled (shift 4, P
+       at 10 on its way to 25), and over 29 dB of SNR the floor either
+       rounded to zero or saturated.
+     - The profile is a 16-bit float, updated in wide fixed point with
+       round-to-nearest.
+     - snr (floor within 0.5 dB at -5, 10 and 30 dB)
+     - open
+   * - R6
+     - Medium
+     - An early ``pilot_last`` on beat 99 put every later segment of the
+       tile 112 estimates out of step, or wrote stale data into the profile.
+     - ``pilot_ingress`` frames every block to 128 beats and flags short
+       and long blocks and bad headers. Flagged segments skip the profile
+       and carry an error bit.
+     - malformed
+     - open
+   * - R7
+     - Medium
+     - Profile words in natural tap order put four read-modify-writes a
+       cycle on one single-port macro. Words in storage order with a
+       read-to-write distance of 4 collided on 124 of 128 writes.
+     - A word holds the taps of one storage read, words are striped over the
+       four macros, and the read-to-write distance is odd.
+     - ``profile_ram`` assertion, snr and clear (back-to-back segments of one
+       antenna)
+     - open
+   * - R8
+     - Medium
+     - Choosing ``LANES`` from the cell count could give one lane, about
+       5,400 cycles a segment, and the budget left out the fourth profile
+       sweep.
+     - ``LANES`` stays 2, and an error in the cell estimate corrects the
+       planned size. The budget is recounted at 3,080 cycles.
+     - workload (``segment_cycles`` at most 3,300)
+     - open
+   * - R9
+     - Medium
+     - The Gold sequence jump holds the first beat of a block at the port for
+       tens of cycles, so latency counted from the offer exceeded six.
+     - Latency counts from the transfer. The wait at a block start is held
+       within 32 cycles and stated as ``pilot_ready`` behaviour.
+     - latency script (wait at most 32, transfer to tile input at most 6)
+     - open
+   * - R10
+     - Medium
+     - A registered grant in an idle collector added one or two cycles to
+       the five-cycle output latency.
+     - The grant is decided from the valid one stage ahead.
+     - latency script (tile 7 output register to ``det_valid`` at most 5)
+     - open
+   * - R11
+     - Medium
+     - Unstaged ``cfg_*`` and ``sts_*`` paths of about 570 um to the far
+       tiles left about 100 ps of slack.
+     - Both buses pass through the station registers for tiles 4 to 7.
+     - flat timing in all eight contexts
+     - open
+   * - R12
+     - Medium
+     - A full-scale RE (32767, 32767) descrambled by the conjugate pilot
+       reaches 46,341 and wraps on the 16-bit link.
+     - The pilot's 1/sqrt(2) and the OCC's 1/2 are applied with rounding and
+       saturation, bit-exact with the model.
+     - fullscale
+     - open
+   * - N1
+     - High
+     - A 100 MHz carrier at 30 kHz has 273 resource blocks, 1,638 REs per
+       CDM group, which is not a whole number of 1,024-RE blocks. The plan
+       gave no rule for the remainder, so its estimates were lost or padded.
+     - The last block of a group starts at ``N - 1,024`` and overlaps the one
+       before, and the detector drops repeats by the tag's first RE
+       (Interface Datasheet, section 3.2).
+     - carrier_edge
+     - open
+   * - N2
+     - High
+     - A reset of the AXI4-Lite domain alone cleared ``NID0``, ``NID1`` and
+       ``TILECFG`` while pilots kept flowing, so blocks were processed with a
+       cleared configuration.
+     - ``CTRL.configured`` gates block starts, and while it is clear the
+       ``cfg_*`` bus holds its last value (Interface Datasheet, sections 6.2
+       and 7.2).
+     - reset runs
+     - open
+   * - N3
+     - High
+     - ``axi_clk_en`` had no timing budget, so a late enable could make
+       ``axi_clk`` take the wrong phase without any check failing.
+     - The port has a stated budget with a 0 ps minimum (Interface
+       Datasheet, section 2.2). The gate is placed at the root of the
+       ``clk`` tree, and its clock-gating hold is checked at both corners.
+     - STA of the clock gate enable at SS and FF
+     - open
+   * - N4
+     - Medium
+     - A profile clear written as a pulse could be lost when it met an
+       update or a station stall, or applied twice.
+     - The request is held until the tile acknowledges, and the pending bits
+       can be read (Interface Datasheet, sections 6.3 and 8.3).
+     - clear
+     - open
+
+2. Tight Budgets
+================
+
+Two budgets were found tight rather than broken. The spine carries the top
+ports and the tile links on M5 and M7, so it is planned at about 70 um and
+set from the first global route (Channel Estimator Specification, section
+6.2). Four working-buffer macros in one stack take 134 of the tile's 143 um,
+so they are placed in two columns (section 6.1).

@@ -1,0 +1,434 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : generates the testbench cases in tests/cases
+# ============================================================================
+
+import cmath
+import math
+import os
+import random
+import sys
+
+import chest_model as model
+
+CASES_DIR      = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+SUBCARRIER_HZ  = 30e3
+TAP_SECONDS    = 1.0 / (model.SEGMENT * 4 * SUBCARRIER_HZ)
+BLOCK_RES      = 1024
+CARRIER_RES    = 1638
+
+DEFAULT_CFG    = model.make_tilecfg(thr=0x40, shift=4, neighbours=1, passes=3)
+SNR_CFG        = model.make_tilecfg(thr=0x40, shift=2, neighbours=1, passes=3)
+
+SNR_POINTS     = ((0, -5.0, 2000.0), (9, 10.0, 3000.0), (18, 30.0, 8000.0))
+SNR_BLOCKS     = 8
+
+PORTS = {
+    0: (0, 0),
+    1: (0, 1),
+    2: (1, 0),
+    3: (1, 1),
+}
+
+
+# ============================================================================
+# Channel
+# ============================================================================
+
+class Channel:
+    def __init__(self, rng, delay_spread_ns=200.0, paths=8, offset_taps=2.0, spaced=False,
+                 k_factor_db=None):
+        spread = delay_spread_ns * 1e-9
+        delays = [0.0] + sorted(rng.uniform(0.0, 4.0 * spread) for _ in range(paths - 1))
+        if spaced:
+            delays = [round(delay / TAP_SECONDS) * TAP_SECONDS for delay in delays]
+        offset = offset_taps * TAP_SECONDS
+        self.delays = [delay + offset for delay in delays]
+        powers = [math.exp(-delay / spread) for delay in delays]
+        self.los = k_factor_db is not None
+        if self.los:
+            k_factor = 10.0 ** (k_factor_db / 10.0)
+            scatter = sum(powers[1:]) * (k_factor + 1.0)
+            powers = [k_factor / (k_factor + 1.0)] + [power / scatter for power in powers[1:]]
+        total = sum(powers)
+        self.powers = [power / total for power in powers]
+        self.redraw(rng)
+
+    def redraw(self, rng):
+        self.gains = [complex(rng.gauss(0.0, 1.0), rng.gauss(0.0, 1.0)) * math.sqrt(power / 2.0)
+                      for power in self.powers]
+        if self.los:
+            self.gains[0] = cmath.rect(math.sqrt(self.powers[0]), rng.uniform(0.0, 2.0 * math.pi))
+
+    def response(self, subcarrier):
+        frequency = subcarrier * SUBCARRIER_HZ
+        return sum(gain * cmath.exp(-2j * math.pi * frequency * delay)
+                   for gain, delay in zip(self.gains, self.delays))
+
+
+class Layer:
+    def __init__(self, channel, amplitude, occ, n_scid):
+        self.channel   = channel
+        self.amplitude = amplitude
+        self.occ       = occ
+        self.n_scid    = n_scid
+
+
+# ============================================================================
+# Pilot REs
+# ============================================================================
+
+def pilot_res(layers, cdm_group, first_re, count, noise_power, rng, nid0, nid1, slot, symbol):
+    """Received REs of one CDM group, as integer (I, Q) pairs."""
+    sequences = []
+    for layer in layers:
+        seed = model.c_init(slot, symbol, cdm_group, layer.n_scid, nid0, nid1)
+        sequences.append(model.gold_bits(seed, 2 * first_re, 2 * count))
+
+    sigma = math.sqrt(noise_power / 2.0)
+    res = []
+    for index in range(count):
+        m = first_re + index
+        subcarrier = 2 * m + cdm_group
+        value = complex(rng.gauss(0.0, sigma), rng.gauss(0.0, sigma))
+        for layer, bits in zip(layers, sequences):
+            pilot = complex(1 - 2 * bits[2 * index], 1 - 2 * bits[2 * index + 1]) / math.sqrt(2.0)
+            weight = -1 if (layer.occ and m % 2) else 1
+            value += layer.amplitude * layer.channel.response(subcarrier) * weight * pilot
+        re = int(math.floor(value.real + 0.5))
+        im = int(math.floor(value.imag + 0.5))
+        if model.sat16(re) != re or model.sat16(im) != im:
+            raise ValueError("RE %d clips at (%d, %d)" % (m, re, im))
+        res.append((re, im))
+    return res
+
+
+def pack_res(res):
+    words = []
+    for beat in range(len(res) // 8):
+        word = 0
+        for j in range(8):
+            re, im = res[8 * beat + j]
+            word |= ((re & 0xFFFF) | ((im & 0xFFFF) << 16)) << (32 * j)
+        words.append(word)
+    return words
+
+
+def block_beats(res, header, gap=0, sync=False, clear=False):
+    beats = []
+    for index, word in enumerate(pack_res(res)):
+        beats.append(model.InBeat(data=word,
+                                  user=header,
+                                  first=int(index == 0),
+                                  last=int(index == model.BLOCK_BEATS - 1),
+                                  gap=gap if index == 0 else 0,
+                                  sync=int(sync and index == 0),
+                                  clear=int(clear and index == 0)))
+    return beats
+
+
+def noise_for(amplitude, snr_db):
+    return amplitude * amplitude / (10.0 ** (snr_db / 10.0))
+
+
+def single_port_block(rng, channel, antenna, amplitude, snr_db, nid0, nid1,
+                      slot=0, symbol=2, first_re=0, gap=0, sync=False, clear=False):
+    layer = Layer(channel, amplitude, occ=0, n_scid=0)
+    res = pilot_res([layer], 0, first_re, BLOCK_RES, noise_for(amplitude, snr_db),
+                    rng, nid0, nid1, slot, symbol)
+    header = model.make_header(antenna, slot=slot, symbol=symbol, first_re=first_re)
+    return block_beats(res, header, gap=gap, sync=sync, clear=clear)
+
+
+def true_tap_noise(noise_power):
+    """Injected noise power per delay tap, in the fixed-point form F."""
+    window_energy = sum((model.WIN[model.edge_index(n)] / 32768.0) ** 2
+                        if model.edge_index(n) is not None else 1.0
+                        for n in range(model.SEGMENT))
+    return noise_power / 2.0 * window_energy / model.SEGMENT ** 2 * 2048.0
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+def case_workload():
+    rng = random.Random(101)
+    nid0, nid1 = 301, 302
+    beats = []
+    for antenna in range(32):
+        channel = Channel(rng, delay_spread_ns=rng.choice((100.0, 300.0)),
+                          offset_taps=rng.uniform(-2.0, 4.0))
+        beats += single_port_block(rng, channel, antenna, 4000.0, 20.0, nid0, nid1,
+                                   slot=4, symbol=2)
+    return model.Case(nid0, nid1, DEFAULT_CFG, beats)
+
+
+def case_port_order():
+    rng = random.Random(102)
+    nid0, nid1 = 45, 46
+    beats = []
+    slot, symbol = 7, 2
+    for antenna in (0, 1):
+        layers = {port: Layer(Channel(rng, offset_taps=rng.uniform(0.0, 3.0)), 3000.0,
+                              PORTS[port][1], 0)
+                  for port in PORTS}
+        group_res = {}
+        for group in (0, 1):
+            members = [layers[port] for port in PORTS if PORTS[port][0] == group]
+            group_res[group] = pilot_res(members, group, 0, BLOCK_RES, noise_for(3000.0, 20.0),
+                                         rng, nid0, nid1, slot, symbol)
+        for port in PORTS:
+            group, occ = PORTS[port]
+            header = model.make_header(antenna, group, occ, 0, slot, symbol, 0)
+            beats += block_beats(group_res[group], header)
+    return model.Case(nid0, nid1, DEFAULT_CFG, beats)
+
+
+def case_lone():
+    rng = random.Random(103)
+    nid0, nid1 = 0, 1007
+    beats = []
+    groups = ((5,), (3, 11), (6, 14, 22))
+    for number, antennas in enumerate(groups):
+        for position, antenna in enumerate(antennas):
+            channel = Channel(rng, offset_taps=rng.uniform(0.0, 4.0))
+            beats += single_port_block(rng, channel, antenna, 4000.0, 20.0, nid0, nid1,
+                                       slot=19, symbol=13, first_re=1024 if number == 2 else 0,
+                                       gap=5, sync=(number > 0 and position == 0))
+    return model.Case(nid0, nid1, DEFAULT_CFG, beats)
+
+
+def case_malformed():
+    rng = random.Random(104)
+    nid0, nid1 = 511, 512
+    beats = []
+
+    # stray beats with no block open
+    for _ in range(3):
+        beats.append(model.InBeat(rng.getrandbits(256), rng.getrandbits(30), 0, rng.getrandbits(1),
+                                  rng.randrange(3), 0, 0))
+
+    faults = ("last_0", "last_99", "last_126", "no_last", "first_50", "slot_25", "cdm_group_3")
+    for number, fault in enumerate(faults):
+        antenna = 8 * number + number % 8
+        channel = Channel(rng, offset_taps=rng.uniform(0.0, 3.0))
+
+        def good_block():
+            channel.redraw(rng)
+            return single_port_block(rng, channel, antenna, 4000.0, 20.0, nid0, nid1,
+                                     slot=number, symbol=2, gap=rng.randrange(3))
+
+        beats += good_block()
+
+        channel.redraw(rng)
+        faulty = single_port_block(rng, channel, antenna, 4000.0, 20.0, nid0, nid1,
+                                   slot=number, symbol=11)
+        if fault.startswith("last_"):
+            end = int(fault.split("_")[1])
+            faulty = faulty[:end + 1]
+            faulty[end] = faulty[end]._replace(last=1)
+        elif fault == "no_last":
+            faulty[-1] = faulty[-1]._replace(last=0)
+            faulty += [model.InBeat(rng.getrandbits(256), rng.getrandbits(30), 0, 0, 0, 0, 0)
+                       for _ in range(5)]
+        elif fault == "first_50":
+            faulty = faulty[:50]
+        elif fault == "slot_25":
+            user = faulty[0].user & ~(0x1F << 10) | (25 << 10)
+            faulty = [beat._replace(user=user) for beat in faulty]
+        elif fault == "cdm_group_3":
+            user = faulty[0].user | (3 << 6)
+            faulty = [beat._replace(user=user) for beat in faulty]
+        beats += faulty
+
+        beats += good_block()
+    return model.Case(nid0, nid1, DEFAULT_CFG, beats)
+
+
+def case_nscid():
+    rng = random.Random(105)
+    nid0, nid1 = 17, 900
+    slot, symbol = 12, 3
+
+    # UE A (n_scid 0) holds ports 0 and 3, UE B (n_scid 1) ports 1 and 2
+    port_scid = {0: 0, 1: 1, 2: 1, 3: 0}
+    group_res = {}
+    for antenna in range(4):
+        layers = {port: Layer(Channel(rng, offset_taps=rng.uniform(0.0, 3.0)), 3000.0,
+                              PORTS[port][1], port_scid[port])
+                  for port in PORTS}
+        for group in (0, 1):
+            members = [layers[port] for port in PORTS if PORTS[port][0] == group]
+            group_res[antenna, group] = pilot_res(members, group, 0, BLOCK_RES,
+                                                  noise_for(3000.0, 20.0),
+                                                  rng, nid0, nid1, slot, symbol)
+    beats = []
+    for port in PORTS:
+        group, occ = PORTS[port]
+        for antenna in range(4):
+            header = model.make_header(antenna, group, occ, port_scid[port], slot, symbol, 0)
+            beats += block_beats(group_res[antenna, group], header)
+    return model.Case(nid0, nid1, DEFAULT_CFG, beats)
+
+
+def snr_blocks(spaced=False):
+    """Beats of the snr case and the injected noise power of each antenna."""
+    rng = random.Random(106)
+    nid0, nid1 = 222, 333
+    channels = {
+        0:  Channel(rng, delay_spread_ns=300.0, paths=8, offset_taps=3.0, spaced=spaced),
+        9:  Channel(rng, delay_spread_ns=100.0, paths=6, offset_taps=3.0, spaced=spaced),
+        18: Channel(rng, delay_spread_ns=30.0, paths=6, offset_taps=3.0, spaced=spaced,
+                    k_factor_db=13.3),
+    }
+    noise = {antenna: noise_for(amplitude, snr_db) for antenna, snr_db, amplitude in SNR_POINTS}
+    beats = []
+    for number in range(SNR_BLOCKS):
+        for antenna, snr_db, amplitude in SNR_POINTS:
+            channels[antenna].redraw(rng)
+            beats += single_port_block(rng, channels[antenna], antenna, amplitude, snr_db,
+                                       nid0, nid1, slot=number, symbol=2)
+    return model.Case(nid0, nid1, SNR_CFG, beats), noise
+
+
+def case_snr():
+    return snr_blocks()[0]
+
+
+def case_fullscale():
+    rng = random.Random(107)
+    nid0, nid1 = 1023, 0
+    corners = (32767, -32768)
+    slot, symbol = 9, 2
+    beats = []
+
+    blocks = (
+        (0, 0, "all_high"),
+        (1, 1, "all_low"),
+        (2, 0, "random"),
+        (3, 1, "aligned"),
+        (0, 1, "aligned"),
+        (1, 0, "random"),
+    )
+    for antenna, occ, pattern in blocks:
+        header = model.make_header(antenna, 0, occ, 0, slot, symbol, 0)
+        bits = model.gold_bits(model.header_c_init(header, nid0, nid1), 0, 2 * BLOCK_RES)
+        res = []
+        for m in range(BLOCK_RES):
+            if pattern == "all_high":
+                res.append((32767, 32767))
+            elif pattern == "all_low":
+                res.append((-32768, -32768))
+            elif pattern == "random":
+                res.append((rng.choice(corners), rng.choice(corners)))
+            else:
+                # Corners chosen so that one part of every estimate adds in phase
+                # and the sum exceeds the 16-bit range before saturation.
+                a = 1 - 2 * bits[2 * m]
+                b = 1 - 2 * bits[2 * m + 1]
+                sign = rng.choice((1, -1)) if m % 2 == 0 else sign
+                weight = -1 if (occ and m % 2) else 1
+                target_i = sign * weight * a
+                target_q = sign * weight * b
+                res.append((corners[0] if target_i > 0 else corners[1],
+                            corners[0] if target_q > 0 else corners[1]))
+        beats += block_beats(res, header)
+    return model.Case(nid0, nid1, DEFAULT_CFG, beats)
+
+
+def case_carrier_edge():
+    rng = random.Random(108)
+    nid0, nid1 = 700, 701
+    slot, symbol = 15, 2
+    carrier = {}
+    for antenna in range(8):
+        layer = Layer(Channel(rng, delay_spread_ns=300.0, offset_taps=rng.uniform(-2.0, 3.0)),
+                      4000.0, 0, 0)
+        carrier[antenna] = pilot_res([layer], 0, 0, CARRIER_RES, noise_for(4000.0, 20.0),
+                                     rng, nid0, nid1, slot, symbol)
+    beats = []
+    for first_re in (0, CARRIER_RES - BLOCK_RES):
+        for antenna in range(8):
+            header = model.make_header(antenna, 0, 0, 0, slot, symbol, first_re)
+            beats += block_beats(carrier[antenna][first_re:first_re + BLOCK_RES], header)
+    return model.Case(nid0, nid1, DEFAULT_CFG, beats)
+
+
+def case_clear():
+    rng = random.Random(109)
+    nid0, nid1 = 88, 89
+    channel = Channel(rng, offset_taps=2.5)
+    beats = []
+    for number in range(6):
+        channel.redraw(rng)
+        beats += single_port_block(rng, channel, 4, 4000.0, 15.0, nid0, nid1,
+                                   slot=number, symbol=2, gap=2,
+                                   sync=(number == 3), clear=(number == 3))
+    return model.Case(nid0, nid1, DEFAULT_CFG, beats)
+
+
+def case_small():
+    rng = random.Random(110)
+    nid0, nid1 = 5, 6
+    first_res = (0, 614, 1024, 2, 1022, 100, 512, 0)
+    beats = []
+    for antenna in range(16):
+        channel = Channel(rng, offset_taps=rng.uniform(-2.0, 4.0))
+        beats += single_port_block(rng, channel, antenna, 4000.0, 20.0, nid0, nid1,
+                                   slot=antenna, symbol=2 + antenna % 3,
+                                   first_re=first_res[antenna % 8],
+                                   gap=antenna % 3)
+    return model.Case(nid0, nid1, DEFAULT_CFG, beats)
+
+
+CASES = (
+    ("workload",     case_workload),
+    ("port_order",   case_port_order),
+    ("lone",         case_lone),
+    ("malformed",    case_malformed),
+    ("nscid",        case_nscid),
+    ("snr",          case_snr),
+    ("fullscale",    case_fullscale),
+    ("carrier_edge", case_carrier_edge),
+    ("clear",        case_clear),
+    ("small",        case_small),
+)
+
+
+# ============================================================================
+# Output
+# ============================================================================
+
+def check_markers(name, case):
+    """sync and clear must sit on a beat that starts a block with none open."""
+    framer = model.Framer()
+    for beat in case.beats:
+        if (beat.sync or beat.clear) and (framer.is_open() or not beat.first):
+            raise ValueError("%s: sync or clear on a beat inside a block" % name)
+        if beat.clear and not beat.sync:
+            raise ValueError("%s: clear without sync" % name)
+        framer.offer(beat.data, beat.user, beat.first, beat.last)
+    if framer.is_open():
+        raise ValueError("%s: the last block is left open" % name)
+
+
+def main(arguments):
+    folder = arguments[0] if arguments else CASES_DIR
+    print("%-13s %6s %6s %8s %8s %6s" % ("case", "beats", "blocks", "flagged", "segments", "lines"))
+    for name, build in CASES:
+        case = build()
+        check_markers(name, case)
+        segments = model.run_segments(case)
+        lines = [line for segment in segments for line in segment.lines]
+        started = sum(beat.first for beat in case.beats)
+        flagged = sum(segment.flagged for segment in segments)
+        model.write_case(os.path.join(folder, name), case, lines)
+        print("%-13s %6d %6d %8d %8d %6d"
+              % (name, len(case.beats), started, flagged, len(segments), len(lines)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

@@ -180,7 +180,9 @@ block that has started is completed. At a block start, ``pilot_ready`` stays
 low while the Gold sequence generator is loaded for the offered header. The
 first beat of a block is transferred at most 32 cycles after it is offered
 with ``pilot_valid`` and ``pilot_first`` high, provided that the target
-tile's link is ready. The latency from a transfer to the tile's input
+tile's link is ready and the block before it ended on its own beat 127 or
+by ``pilot_last``. After a block closed by ``pilot_first``, the padding and
+the held first beat come first, so that wait can be longer. The latency from a transfer to the tile's input
 register is six cycles for tiles 4 to 7 and five for tiles 0 to 3.
 
 3.5 Block Order
@@ -387,6 +389,11 @@ while ``rst_n`` is low has no effect.
 ``rst_n`` must be low for at least 16 ``clk`` cycles, and ``s_axi_aresetn``
 for at least 16 ``axi_clk`` cycles, with ``axi_clk_en`` running. Either may
 be released in any ``clk`` cycle, whatever the phase of ``axi_clk_en``.
+
+A reset acts at the first rising edge at which it is sampled low. From that
+edge until the edge after its release, every ready and valid output of its
+domain is low. A transfer completed at the first edge is lost with the rest
+of the state.
 
 7.2 Reset of One Domain
 -----------------------

@@ -1,0 +1,106 @@
+// ============================================================================
+// link_dispatch.sv : shared link bus driver with skid entry
+// ============================================================================
+
+module link_dispatch (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         estimate_valid,
+  input  logic         estimate_last,
+  input  logic [2:0]   estimate_tile,
+  input  logic [2:0]   estimate_local,
+  input  logic         estimate_flagged,
+  input  logic [127:0] estimate_data,
+  output logic         advance,
+  output logic         advance_next,
+
+  output logic [7:0]   link_valid,
+  input  logic [7:0]   link_ready,
+  output logic [127:0] link_data,
+  output logic [3:0]   link_user
+);
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+
+  logic         head_valid;
+  logic         spare_valid;
+  logic [127:0] spare_data;
+  logic [3:0]   spare_user;
+  logic [2:0]   spare_tile;
+  logic         enqueue;
+  logic         dequeue;
+  logic         head_load;
+  logic [3:0]   estimate_user;
+  logic [1:0]   occupancy;
+  logic [1:0]   occupancy_next;
+
+  assign estimate_user = {estimate_flagged & estimate_last, estimate_local};
+  assign enqueue       = advance && estimate_valid;
+  assign dequeue       = |(link_valid & link_ready);
+  assign head_load     = dequeue || !head_valid;
+
+  // The front end stalls one cycle ahead, so the spare entry catches the beat
+  // that is already on its way when the head stops.
+  assign occupancy      = {1'b0, head_valid} + {1'b0, spare_valid};
+  assign occupancy_next = occupancy + {1'b0, enqueue} - {1'b0, dequeue};
+  assign advance_next   = occupancy_next <= 2'd1;
+
+  logic spare_take;
+  assign spare_take = enqueue && !(head_load && !spare_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance     <= 1'b0;
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+      link_valid  <= 8'd0;
+    end else begin
+      advance <= advance_next;
+      if (head_load) begin
+        head_valid <= spare_valid || enqueue;
+        if (spare_valid) begin
+          link_valid <= 8'd1 << spare_tile;
+        end else begin
+          link_valid <= enqueue ? 8'd1 << estimate_tile : 8'd0;
+        end
+      end
+      if (spare_take) begin
+        spare_valid <= 1'b1;
+      end else if (head_load) begin
+        spare_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(enqueue && head_valid && spare_valid && !dequeue))
+        else $error("link_dispatch: beat enqueued with both entries full");
+    end
+  end
+
+  // ==========================================================================
+  // Data
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      if (spare_valid) begin
+        link_data <= spare_data;
+        link_user <= spare_user;
+      end else begin
+        link_data <= estimate_data;
+        link_user <= estimate_user;
+      end
+    end
+    if (spare_take) begin
+      spare_data <= estimate_data;
+      spare_user <= estimate_user;
+      spare_tile <= estimate_tile;
+    end
+  end
+
+endmodule

@@ -201,10 +201,21 @@ module result_collector (
     end
   end
 
+  // Tag output cleared by reset and loaded only with a beat, because the
+  // tag store holds no value until its first segment
   always_ff @(posedge clk) begin
-    if (main_load) begin
-      det_data <= spare_valid ? spare_data : entry_data;
+    if (!rst_n) begin
+      det_user <= '0;
+    end else if (main_load && (spare_valid || enqueue)) begin
       det_user <= spare_valid ? spare_user : entry_user;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_load && (spare_valid || enqueue)) begin
+      det_data <= spare_valid ? spare_data : entry_data;
+    end
+    if (main_load) begin
       det_last <= spare_valid ? spare_last : enqueue && input_last;
     end
     if (spare_take) begin

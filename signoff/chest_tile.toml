@@ -1,0 +1,82 @@
+# ============================================================================
+# chest_tile.toml : sign-off configuration of the tile partition
+# ============================================================================
+
+include = "signoff/chest_tile.limits.toml"
+design  = "designs/chest_tile.json"
+
+[files]
+synth = "build/chest_tile/1_synth.v"
+odb   = "build/chest_tile/6_final.odb"
+gds   = "build/chest_tile/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/chest_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/chest_tile_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# One set of budgets for all eight tile contexts, against the mean clock
+# arrival. These are the first budgets, to be revised once after the first
+# flat run with extracted parasitics.
+[[timing.port]]
+name      = ["in_valid", "in_data*", "in_user*", "out_ready", "cfg_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+
+[[timing.port]]
+name      = ["out_valid", "out_data*", "out_floor*", "in_ready", "sts_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.500]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+# ----------------------------------------------------------------------------
+# Memory macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are put in after synthesis, and the RTL ties scan_out low"

@@ -40,39 +40,67 @@ module cdm_separator (
   logic signed [18:0] next_real [4];
   logic signed [18:0] next_imag [4];
 
-  // Each term is a sign-extended part inverted on a negative sign, and the
-  // carry-ins of the two's complement are added as a separate count.
+  // Full adder on three vectors, carry shifted up
+  function automatic logic [37:0] add_three(input logic [18:0] a, input logic [18:0] b, input logic [18:0] c);
+    logic [18:0] sum;
+    logic [18:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // Sum of four parts, each inverted on a negative sign, in two carry-save
+  // levels. The carry-ins of the inversions go into the free low bits of the
+  // carry vectors, and the last two with one extra are added to the result.
+  // The sums are thus held one above their true value, so the rounding
+  // constant of the scaling stage fits into the free low bits of its largest
+  // term (23170 + 9598 = 2^15).
+  function automatic logic [18:0] combine(input logic [3:0][18:0] part, input logic [3:0] negative);
+    logic [37:0] level_a;
+    logic [37:0] level_b;
+    logic [18:0] carry_a;
+    logic [18:0] carry_b;
+    logic [1:0]  rest;
+
+    level_a = add_three(part[0], part[1], part[2]);
+    carry_a = {level_a[37:20], negative[0]};
+    level_b = add_three(level_a[18:0], carry_a, part[3]);
+    carry_b = {level_b[37:20], negative[1]};
+    rest    = {1'b0, negative[2]} + {1'b0, negative[3]} + 2'd1;
+    return level_b[18:0] + carry_b + 19'(rest);
+  endfunction
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic signed [18:0] in_phase [2];
-      logic signed [18:0] quadrature [2];
-      logic [1:0]         flip_a;
-      logic [1:0]         flip_b;
-      logic [2:0]         carry_real;
-      logic [2:0]         carry_imag;
+      logic [18:0] in_phase [2];
+      logic [18:0] quadrature [2];
+      logic [1:0]  flip_a;
+      logic [1:0]  flip_b;
+      logic [3:0][18:0] real_part;
+      logic [3:0][18:0] imag_part;
 
       for (int k = 0; k < 2; k++) begin
-        int j;
-        j = 2 * i + k;
+        int  j;
+        logic weight;
+        j             = 2 * i + k;
+        weight        = k == 1 && beat_occ;
         in_phase[k]   = 19'(signed'(beat_data[32 * j +: 16]));
         quadrature[k] = 19'(signed'(beat_data[32 * j + 16 +: 16]));
-        flip_a[k]     = beat_bits[2 * j] ^ (k == 1 && beat_occ);
-        flip_b[k]     = beat_bits[2 * j + 1] ^ (k == 1 && beat_occ);
+        flip_a[k]     = beat_bits[2 * j] ^ weight;
+        flip_b[k]     = beat_bits[2 * j + 1] ^ weight;
       end
 
-      carry_real = {2'd0, flip_a[0]} + {2'd0, flip_a[1]} + {2'd0, flip_b[0]} + {2'd0, flip_b[1]};
-      carry_imag = {2'd0, flip_a[0]} + {2'd0, flip_a[1]} + {2'd0, ~flip_b[0]} + {2'd0, ~flip_b[1]};
+      real_part[0] = in_phase[0]   ^ {19{flip_a[0]}};
+      real_part[1] = in_phase[1]   ^ {19{flip_a[1]}};
+      real_part[2] = quadrature[0] ^ {19{flip_b[0]}};
+      real_part[3] = quadrature[1] ^ {19{flip_b[1]}};
+      imag_part[0] = quadrature[0] ^ {19{flip_a[0]}};
+      imag_part[1] = quadrature[1] ^ {19{flip_a[1]}};
+      imag_part[2] = in_phase[0]   ^ {19{~flip_b[0]}};
+      imag_part[3] = in_phase[1]   ^ {19{~flip_b[1]}};
 
-      next_real[i] = (in_phase[0]   ^ {19{flip_a[0]}})
-                   + (in_phase[1]   ^ {19{flip_a[1]}})
-                   + (quadrature[0] ^ {19{flip_b[0]}})
-                   + (quadrature[1] ^ {19{flip_b[1]}})
-                   + 19'(carry_real);
-      next_imag[i] = (quadrature[0] ^ {19{flip_a[0]}})
-                   + (quadrature[1] ^ {19{flip_a[1]}})
-                   + (in_phase[0]   ^ {19{~flip_b[0]}})
-                   + (in_phase[1]   ^ {19{~flip_b[1]}})
-                   + 19'(carry_imag);
+      next_real[i] = combine(real_part, {flip_b[1], flip_b[0], flip_a[1], flip_a[0]});
+      next_imag[i] = combine(imag_part, {~flip_b[1], ~flip_b[0], flip_a[1], flip_a[0]});
     end
   end
 
@@ -102,22 +130,53 @@ module cdm_separator (
   // Scaling stage
   // ==========================================================================
 
-  // 23170 is 5 * (2^12 + 2^7) + 2^11 + 2^1. Sharing the factor 5 takes one
-  // adder less than the six-term sum that synthesis builds from a product.
-  function automatic logic [15:0] scale(input logic signed [18:0] sum);
-    logic signed [21:0] five;
-    logic signed [34:0] product;
-    logic signed [18:0] shifted;
-    five    = (22'(sum) <<< 2) + 22'(sum);
-    product = (35'(five) <<< 12) + (35'(five) <<< 7) + (35'(sum) <<< 11) + (35'(sum) <<< 1) + 35'sd32768;
-    shifted = 19'(product >>> 16);
-    if (shifted > 19'sd32767) begin
+  // Full adder on three vectors, carry shifted up
+  function automatic logic [63:0] compress(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    logic [31:0] sum;
+    logic [31:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // The product is formed from the six set bits of 23170 (2^14, 2^12, 2^11,
+  // 2^9, 2^7, 2^1) in three carry-save levels and one carry-propagate adder.
+  // Saturation is decided from the sum alone, in parallel with the product,
+  // with thresholds moved by one for the biased sum.
+  function automatic logic [15:0] scale(input logic signed [18:0] biased);
+    logic [31:0] wide;
+    logic [31:0] term [6];
+    logic [63:0] level_a;
+    logic [63:0] level_b;
+    logic [63:0] level_c;
+    logic [63:0] level_d;
+    logic [31:0] product;
+    logic        high;
+    logic        low;
+
+    wide    = 32'(biased);
+    term[0] = (wide << 14) | 32'd9598;
+    term[1] = wide << 12;
+    term[2] = wide << 11;
+    term[3] = wide << 9;
+    term[4] = wide << 7;
+    term[5] = wide << 1;
+
+    level_a = compress(term[0], term[1], term[2]);
+    level_b = compress(term[3], term[4], term[5]);
+    level_c = compress(level_a[31:0], level_a[63:32], level_b[31:0]);
+    level_d = compress(level_c[31:0], level_c[63:32], level_b[63:32]);
+    product = level_d[31:0] + level_d[63:32];
+
+    high = biased > 19'sd92683;
+    low  = biased < -19'sd92684;
+    if (high) begin
       return 16'h7fff;
     end
-    if (shifted < -19'sd32768) begin
+    if (low) begin
       return 16'h8000;
     end
-    return shifted[15:0];
+    return product[31:16];
   endfunction
 
   logic [127:0] next_estimate;

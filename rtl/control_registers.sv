@@ -235,28 +235,42 @@ module control_registers (
   // Counters and status
   // ==========================================================================
 
-  logic [31:0] blocks;
-  logic [31:0] errors;
-  logic [31:0] segments;
+  localparam int COUNT_BLOCKS   = 0;
+  localparam int COUNT_ERRORS   = 1;
+  localparam int COUNT_SEGMENTS = 2;
+
+  logic [2:0]  count_event;
+  logic [15:0] count_low [3];
+  logic [15:0] count_high [3];
+  logic [2:0]  low_full;
   logic [7:0]  status;
 
+  assign count_event[COUNT_BLOCKS]   = block_done;
+  assign count_event[COUNT_ERRORS]   = block_done && block_flagged;
+  assign count_event[COUNT_SEGMENTS] = segment_sent;
+
+  // Each counter is split into 16-bit halves. A flag registered with the low
+  // half marks it all ones, so the high half steps without waiting for the
+  // low carry and the 32-bit value is exact in every cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      blocks   <= 32'd0;
-      errors   <= 32'd0;
-      segments <= 32'd0;
-      status   <= 8'd0;
+      status <= 8'd0;
+      for (int k = 0; k < 3; k++) begin
+        count_low[k]  <= 16'd0;
+        count_high[k] <= 16'd0;
+        low_full[k]   <= 1'b0;
+      end
     end else begin
-      if (block_done) begin
-        blocks <= blocks + 32'd1;
-      end
-      if (block_done && block_flagged) begin
-        errors <= errors + 32'd1;
-      end
-      if (segment_sent) begin
-        segments <= segments + 32'd1;
-      end
       status <= sts_busy;
+      for (int k = 0; k < 3; k++) begin
+        if (count_event[k]) begin
+          count_low[k] <= count_low[k] + 16'd1;
+          low_full[k]  <= count_low[k] == 16'hfffe;
+          if (low_full[k]) begin
+            count_high[k] <= count_high[k] + 16'd1;
+          end
+        end
+      end
     end
   end
 
@@ -276,9 +290,9 @@ module control_registers (
       ADDR_CLEAR0:   read_value = pending[31:0];
       ADDR_CLEAR1:   read_value = pending[63:32];
       ADDR_STATUS:   read_value = {24'd0, status};
-      ADDR_BLOCKS:   read_value = blocks;
-      ADDR_ERRORS:   read_value = errors;
-      ADDR_SEGMENTS: read_value = segments;
+      ADDR_BLOCKS:   read_value = {count_high[COUNT_BLOCKS], count_low[COUNT_BLOCKS]};
+      ADDR_ERRORS:   read_value = {count_high[COUNT_ERRORS], count_low[COUNT_ERRORS]};
+      ADDR_SEGMENTS: read_value = {count_high[COUNT_SEGMENTS], count_low[COUNT_SEGMENTS]};
       default:       read_value = 32'd0;
     endcase
   end

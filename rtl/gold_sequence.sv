@@ -37,9 +37,13 @@ module gold_sequence (
   logic [15:0] identity;
   logic [12:0] distance;
   logic [8:0]  symbol_index;
-  logic [13:0] product;
+  logic [13:0] product_low;
+  logic [8:0]  product_high;
   logic [30:0] x1;
   logic [30:0] x2;
+  logic [30:0] x1_next;
+  logic [30:0] x2_next;
+  logic        x_load;
   logic [3:0]  power;
   logic [30:0] x1_jumped;
   logic [30:0] x2_jumped;
@@ -49,18 +53,24 @@ module gold_sequence (
   logic        header_scrambling;
   assign header_scrambling = (header[7:6] == 2'd1) ? ~header[9] : header[9];
 
+  // The jump power is registered with the phase. It is 2^1 to 2^12 in
+  // phases 4 to 15 and the beat step once loaded, and unused before phase 4.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase  <= PHASE_IDLE;
       loaded <= 1'b0;
+      power  <= 4'd0;
     end else if (start) begin
       phase  <= PHASE_FACTOR;
       loaded <= 1'b0;
+      power  <= 4'd0;
     end else if (phase == PHASE_LAST) begin
       phase  <= PHASE_IDLE;
       loaded <= 1'b1;
+      power  <= BEAT_POWER;
     end else if (phase != PHASE_IDLE) begin
       phase  <= phase + 4'd1;
+      power  <= phase - 4'd2;
     end
   end
 
@@ -76,13 +86,15 @@ module gold_sequence (
     end
   end
 
-  // c_init bits 30:17 need only the low 14 bits of the product
+  // c_init bits 30:17 need only the low 14 bits of the product. It is
+  // formed in two halves of the symbol index, added when the seed is loaded.
   always_ff @(posedge clk) begin
     if (phase == PHASE_FACTOR) begin
       symbol_index <= 9'd14 * {4'd0, slot} + {5'd0, symbol} + 9'd1;
     end
     if (phase == PHASE_PRODUCT) begin
-      product <= {5'd0, symbol_index} * {identity[12:0], 1'b1} + {13'd0, group_high};
+      product_low  <= {9'd0, symbol_index[4:0]} * {identity[12:0], 1'b1} + {13'd0, group_high};
+      product_high <= {5'd0, symbol_index[8:5]} * {identity[7:0], 1'b1};
     end
   end
 
@@ -91,8 +103,7 @@ module gold_sequence (
   // ==========================================================================
 
   // Phases 4 to 15 apply the jumps 2^1 to 2^12 of the distance
-  assign power = loaded ? BEAT_POWER : phase - PHASE_SEED;
-  assign jump  = (phase > PHASE_SEED) && distance[power];
+  assign jump = (phase > PHASE_SEED) && distance[power];
 
   gold_jump u_gold_jump (
     .power     (power),
@@ -102,16 +113,26 @@ module gold_sequence (
     .x2_jumped (x2_jumped)
   );
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    x_load  = 1'b1;
+    x1_next = x1_jumped;
+    x2_next = x2_jumped;
     if (phase == PHASE_SEED) begin
-      x1 <= 31'd1;
-      x2 <= {product, identity, scrambling};
-    end else if (jump || (loaded && step)) begin
-      x1 <= x1_jumped;
-      x2 <= x2_jumped;
+      x1_next = 31'd1;
+      x2_next = {product_low + {product_high, 5'd0}, identity, scrambling};
+    end else if (!(jump || (loaded && step))) begin
+      x_load  = 1'b0;
     end
   end
 
-  assign bits = x1[15:0] ^ x2[15:0];
+  // The sequence bits are registered with the state, because they feed
+  // the descrambler adders directly.
+  always_ff @(posedge clk) begin
+    if (x_load) begin
+      x1   <= x1_next;
+      x2   <= x2_next;
+      bits <= x1_next[15:0] ^ x2_next[15:0];
+    end
+  end
 
 endmodule

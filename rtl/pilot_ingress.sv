@@ -252,9 +252,12 @@ module pilot_ingress (
   assign beat_flagged = s1_move ? header_bad || s1_broken : 1'b1;
   assign beat_tile    = beat_header[2:0];
   assign beat_local   = beat_header[5:3];
-  assign beat_occ     = beat_header[8];
   assign beat_data    = s1_data;
   assign beat_bits    = gold_bits;
+
+  // The OCC bit skips the header select to shorten the descrambler path.
+  // Padding beats leave the separator as zeros, so their OCC is never used.
+  assign beat_occ = block_header[8];
 
   assign tag_write      = beat_valid && beat_last;
   assign tag_write_tile = beat_tile;

@@ -12,6 +12,7 @@ include flow/settings.mk
 include flow/synth.mk
 include flow/pnr.mk
 include flow/backend.mk
+include scripts/checks.mk
 
 SIGNOFF_RUN := signoff run -j $(THREADS)
 TILE_PLACED ?= build/chest_tile/3_place.odb

@@ -45,7 +45,20 @@
       "tb/chest_tb.sv"
     ],
     "instance": "dut.u_tile_0",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=port_order",
+      "+test=lone",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=nscid",
+      "+test=snr",
+      "+test=edges",
+      "+test=clear",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_random +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/chest_model.py",

@@ -41,7 +41,8 @@ module buffer_ram (
   logic [6:0]  write_address [4];
   logic [63:0] write_data    [4];
   logic [63:0] macro_data    [4];
-  logic [63:0] captured      [4];
+  logic [63:0] engine_data   [2];
+  logic [63:0] drain_data    [2];
 
   // ==========================================================================
   // Macro input registers
@@ -143,31 +144,43 @@ module buffer_ram (
   // Output registers
   // ==========================================================================
 
-  // Bank selects follow the read through fetch and capture, so a bank change
-  // never mixes in the data of a read still in flight.
-  logic [2:0] engine_select;
-  logic [2:0] drain_select;
+  // The bank is chosen ahead of the output registers, which leaves the
+  // engine's operand selection a full cycle. Each bank select follows its
+  // read through fetch, and a bank change therefore never mixes in the data
+  // of a read still in flight.
+  logic [1:0] engine_select;
+  logic [1:0] drain_select;
 
   always_ff @(posedge clk) begin
-    for (int macro = 0; macro < 4; macro++) begin
-      captured[macro] <= macro_data[macro];
+    engine_select <= {engine_select[0], engine_bank};
+    drain_select  <= {drain_select[0], drain_bank};
+    for (int half = 0; half < 2; half++) begin
+      engine_data[half] <= engine_select[1] ? macro_data[2 + half] : macro_data[half];
+      drain_data[half]  <= drain_select[1] ? macro_data[2 + half] : macro_data[half];
     end
-    engine_select <= {engine_select[1:0], engine_bank};
-    drain_select  <= {drain_select[1:0], drain_bank};
   end
 
-  assign engine_read_data_0 = engine_select[2] ? captured[2] : captured[0];
-  assign engine_read_data_1 = engine_select[2] ? captured[3] : captured[1];
-  assign drain_data_0       = drain_select[2] ? captured[2] : captured[0];
-  assign drain_data_1       = drain_select[2] ? captured[3] : captured[1];
+  assign engine_read_data_0 = engine_data[0];
+  assign engine_read_data_1 = engine_data[1];
+  assign drain_data_0       = drain_data[0];
+  assign drain_data_1       = drain_data[1];
 
   // ==========================================================================
   // Checks
   // ==========================================================================
 
+  // Checks start at the first reset, because a random start state can show
+  // any request pattern before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   // The engine never shares a bank with the receiver or the transmitter
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(engine_write && load_write && engine_bank == load_bank));
       assert (!(engine_read && drain_read && engine_bank == drain_bank));
     end

@@ -11,7 +11,8 @@ module fft_butterfly (
   input  logic [31:0] sample_a,
   input  logic [31:0] sample_b,
   input  logic [15:0] twiddle_cos,
-  input  logic [15:0] twiddle_sin,
+  input  logic [15:0] twiddle_sin_re,
+  input  logic [15:0] twiddle_sin_im,
 
   output logic [31:0] result_a,
   output logic [31:0] result_b,
@@ -30,6 +31,54 @@ module fft_butterfly (
   endfunction
 
   // ==========================================================================
+  // Pass controls
+  // ==========================================================================
+
+  // Each stage takes the pass settings through registers of its own, so that
+  // no settings net spans both lanes. The copies lag the settings by a cycle.
+  // That is safe because a pass issues its first item only after the last
+  // item of the previous pass has written back, and the item reaches the
+  // operand stage three cycles later. The keep attribute stops synthesis
+  // from merging the copies.
+  logic        factor_power;
+  logic        factor_difference;
+  logic        weight_power;
+  logic        operand_sum;
+  logic [33:0] rounding;
+  logic        result_sum;
+  logic        result_difference;
+  logic        result_twiddled;
+  logic        result_unwindowed;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    factor_power      <= power_pass;
+    factor_difference <= inverse && !scale_pass;
+    weight_power      <= power_pass;
+    operand_sum       <= inverse;
+  end
+
+  always_ff @(posedge clk) begin
+    if (power_pass) begin
+      rounding <= 34'd0;
+    end else if (inverse) begin
+      rounding <= 34'd16384;
+    end else if (scale_pass) begin
+      rounding <= 34'd4096;
+    end else begin
+      rounding <= 34'd8192;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    result_sum        <= inverse || scale_pass;
+    result_difference <= !inverse && !scale_pass;
+    result_twiddled   <= inverse && !power_pass;
+    result_unwindowed <= !inverse && scale_pass;
+  end
+
+  // ==========================================================================
   // Operand stage
   // ==========================================================================
 
@@ -45,13 +94,20 @@ module fft_butterfly (
 
   logic signed [16:0] difference_re;
   logic signed [16:0] difference_im;
-  logic signed [17:0] rounded_re;
-  logic signed [17:0] rounded_im;
+  logic signed [16:0] rounded_re;
+  logic signed [16:0] rounded_im;
+  logic               full_re;
+  logic               full_im;
 
+  // (a - b + 1) >> 1 lies within -32767 and 32768, so the halved difference
+  // saturates only for a = 32767 and b = -32768. That case is decoded from
+  // the inputs, in parallel with the subtraction.
   assign difference_re = a_re - b_re;
   assign difference_im = a_im - b_im;
-  assign rounded_re    = 18'(a_re) - 18'(b_re) + 18'sd1;
-  assign rounded_im    = 18'(a_im) - 18'(b_im) + 18'sd1;
+  assign rounded_re    = 17'(a_re) - 17'(b_re) + 17'sd1;
+  assign rounded_im    = 17'(a_im) - 17'(b_im) + 17'sd1;
+  assign full_re       = a_re == 16'sh7fff && b_re == -16'sh8000;
+  assign full_im       = a_im == 16'sh7fff && b_im == -16'sh8000;
 
   // The sum branch rounds halves to even, because rounding them up would
   // collect a bias in tap 0. The difference branch is the output of the last
@@ -59,27 +115,20 @@ module fft_butterfly (
   logic [31:0] half_sum;
   logic [31:0] half_difference;
 
-  logic       round_re;
-  logic       round_im;
+  logic        round_re;
+  logic        round_im;
   logic [16:0] even_re;
   logic [16:0] even_im;
 
   // bit 1 of a + b, known early, is the carry-in that rounds to even
-  assign round_re        = a_re[1] ^ b_re[1] ^ (a_re[0] & b_re[0]);
-  assign round_im        = a_im[1] ^ b_im[1] ^ (a_im[0] & b_im[0]);
-  assign even_re         = 17'(a_re) + 17'(b_re) + 17'(round_re);
-  assign even_im         = 17'(a_im) + 17'(b_im) + 17'(round_im);
-  assign half_sum[15:0]  = even_re[16:1];
-  assign half_sum[31:16] = even_im[16:1];
-  assign half_difference = {sat16(20'($signed(rounded_im[17:1]))), sat16(20'($signed(rounded_re[17:1])))};
-
-  logic signed [16:0] source_re;
-  logic signed [16:0] source_im;
-  logic signed [15:0] sin_negative;
-
-  assign source_re    = (inverse && !scale_pass) ? difference_re : 17'(b_re);
-  assign source_im    = (inverse && !scale_pass) ? difference_im : 17'(b_im);
-  assign sin_negative = -$signed(twiddle_sin);
+  assign round_re                = a_re[1] ^ b_re[1] ^ (a_re[0] & b_re[0]);
+  assign round_im                = a_im[1] ^ b_im[1] ^ (a_im[0] & b_im[0]);
+  assign even_re                 = 17'(a_re) + 17'(b_re) + 17'(round_re);
+  assign even_im                 = 17'(a_im) + 17'(b_im) + 17'(round_im);
+  assign half_sum[15:0]          = even_re[16:1];
+  assign half_sum[31:16]         = even_im[16:1];
+  assign half_difference[15:0]   = full_re ? 16'h7fff : rounded_re[16:1];
+  assign half_difference[31:16]  = full_im ? 16'h7fff : rounded_im[16:1];
 
   // Products 0 and 1 sum to the real part, 2 and 3 to the imaginary part.
   // The power pass squares both outputs instead, and the edge passes scale
@@ -88,23 +137,32 @@ module fft_butterfly (
   logic signed [15:0] weight_next [4];
 
   always_comb begin
-    if (power_pass) begin
+    if (factor_power) begin
       factor_next[0] = 17'($signed(half_sum[15:0]));
       factor_next[1] = 17'($signed(half_sum[31:16]));
       factor_next[2] = 17'($signed(half_difference[15:0]));
       factor_next[3] = 17'($signed(half_difference[31:16]));
+    end else if (factor_difference) begin
+      factor_next[0] = difference_re;
+      factor_next[1] = difference_im;
+      factor_next[2] = difference_re;
+      factor_next[3] = difference_im;
+    end else begin
+      factor_next[0] = 17'(b_re);
+      factor_next[1] = 17'(b_im);
+      factor_next[2] = 17'(b_re);
+      factor_next[3] = 17'(b_im);
+    end
+
+    if (weight_power) begin
       weight_next[0] = half_sum[15:0];
       weight_next[1] = half_sum[31:16];
       weight_next[2] = half_difference[15:0];
       weight_next[3] = half_difference[31:16];
     end else begin
-      factor_next[0] = source_re;
-      factor_next[1] = source_im;
-      factor_next[2] = source_re;
-      factor_next[3] = source_im;
       weight_next[0] = twiddle_cos;
-      weight_next[1] = inverse ? sin_negative : twiddle_sin;
-      weight_next[2] = inverse ? twiddle_sin : sin_negative;
+      weight_next[1] = twiddle_sin_re;
+      weight_next[2] = twiddle_sin_im;
       weight_next[3] = twiddle_cos;
     end
   end
@@ -119,7 +177,7 @@ module fft_butterfly (
       factor[index] <= factor_next[index];
       weight[index] <= weight_next[index];
     end
-    operand_a <= inverse ? half_sum : sample_a;
+    operand_a <= operand_sum ? half_sum : sample_a;
     operand_b <= half_difference;
   end
 
@@ -194,20 +252,6 @@ module fft_butterfly (
   // Reduce and sum stages
   // ==========================================================================
 
-  logic [33:0] rounding;
-
-  always_comb begin
-    if (power_pass) begin
-      rounding = 34'd0;
-    end else if (inverse) begin
-      rounding = 34'd16384;
-    end else if (scale_pass) begin
-      rounding = 34'd4096;
-    end else begin
-      rounding = 34'd8192;
-    end
-  end
-
   // products 0 and 1 form the real part, 2 and 3 the imaginary part
   logic [67:0] partial_re;
   logic [67:0] partial_im;
@@ -266,16 +310,22 @@ module fft_butterfly (
   assign base_re       = sum_a[15:0];
   assign base_im       = sum_a[31:16];
 
+  // The sums and differences come last, so they take the final select.
   always_comb begin
-    if (inverse) begin
+    if (result_sum) begin
       result_a = sum_a;
-      result_b = power_pass ? sum_b : {sat16(twiddled_im), sat16(twiddled_re)};
-    end else if (scale_pass) begin
-      result_a = sum_a;
-      result_b = {sat16(unwindowed_im), sat16(unwindowed_re)};
     end else begin
       result_a = {sat16(20'(base_im) + step_im), sat16(20'(base_re) + step_re)};
+    end
+
+    if (result_difference) begin
       result_b = {sat16(20'(base_im) - step_im), sat16(20'(base_re) - step_re)};
+    end else if (result_twiddled) begin
+      result_b = {sat16(twiddled_im), sat16(twiddled_re)};
+    end else if (result_unwindowed) begin
+      result_b = {sat16(unwindowed_im), sat16(unwindowed_re)};
+    end else begin
+      result_b = sum_b;
     end
   end
 

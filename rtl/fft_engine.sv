@@ -42,7 +42,7 @@ module fft_engine
 
   // Pass 0 windows the edges, passes 1 to 9 are the inverse DFT, 10 to 18
   // the forward DFT and pass 19 removes the window. The edge passes reuse
-  // the butterfly multipliers on the 32 edge samples, which costs 46 cycles
+  // the butterfly multipliers on the 32 edge samples, which costs 48 cycles
   // a segment and saves a separate set of eight multipliers.
   localparam logic [4:0] POWER_PASS = 5'd9;
   localparam logic [4:0] LAST_PASS  = 5'd19;
@@ -230,7 +230,8 @@ module fft_engine
   // ==========================================================================
 
   // Stage names follow an item from the address register at the macro to
-  // the buffer output register and the butterfly's four stages.
+  // the buffer output register, the butterfly's four stages and the
+  // write-back register.
   logic  fetch_valid;
   logic  read_valid;
   logic  capture_valid;
@@ -314,17 +315,27 @@ module fft_engine
   logic [7:0]  fetch_twiddle_0;
   logic [7:0]  fetch_twiddle_1;
   logic [31:0] read_coefficient [LANES];
-  logic [31:0] capture_coefficient [LANES];
-  logic [3:0]  capture_mask;
+  logic [15:0] capture_cos      [LANES];
+  logic [15:0] capture_sin_re   [LANES];
+  logic [15:0] capture_sin_im   [LANES];
 
+  // The sine enters the real part negated in the inverse DFT and the
+  // imaginary part negated in the forward DFT. The negation is exact because
+  // no table entry is -32768.
   always_ff @(posedge engine_clk) begin
     fetch_twiddle_0     <= request_twiddle_0;
     fetch_twiddle_1     <= request_twiddle_1;
     read_coefficient[0] <= coefficient(settings.inverse, settings.scale, fetch_twiddle_0, fetch_item.edge_0);
     read_coefficient[1] <= coefficient(settings.inverse, settings.scale, fetch_twiddle_1, fetch_item.edge_1);
-    capture_mask        <= mask_bits;
     for (int lane = 0; lane < LANES; lane++) begin
-      capture_coefficient[lane] <= read_coefficient[lane];
+      capture_cos[lane] <= read_coefficient[lane][15:0];
+      if (settings.inverse) begin
+        capture_sin_re[lane] <= -read_coefficient[lane][31:16];
+        capture_sin_im[lane] <= read_coefficient[lane][31:16];
+      end else begin
+        capture_sin_re[lane] <= read_coefficient[lane][31:16];
+        capture_sin_im[lane] <= -read_coefficient[lane][31:16];
+      end
     end
   end
 
@@ -332,40 +343,62 @@ module fft_engine
   // Butterfly lanes
   // ==========================================================================
 
-  logic [63:0] word_a;
-  logic [63:0] word_b;
-  logic [31:0] lane_a [LANES];
-  logic [31:0] lane_b [LANES];
+  // Each lane operand is one of the four buffer halves, or zero for a
+  // rejected tap, and its one-hot select is decoded a stage early from the
+  // item, the pass and the mask. Halves are numbered {macro, upper}. Word a
+  // is the word in macro macro_a, and mask bit {word b, upper} keeps a tap.
+  function automatic logic [3:0] half_select(input logic macro_a,
+                                             input logic word_b,
+                                             input logic upper,
+                                             input logic [3:0] keep);
+    if (!keep[{word_b, upper}]) begin
+      return 4'd0;
+    end
+    return 4'(1) << {macro_a ^ word_b, upper};
+  endfunction
+
+  function automatic logic [31:0] pick(input logic [3:0]  select,
+                                       input logic [31:0] choice_0,
+                                       input logic [31:0] choice_1,
+                                       input logic [31:0] choice_2,
+                                       input logic [31:0] choice_3);
+    return ({32{select[0]}} & choice_0) | ({32{select[1]}} & choice_1)
+         | ({32{select[2]}} & choice_2) | ({32{select[3]}} & choice_3);
+  endfunction
+
+  logic [3:0]  read_keep;
+  logic [3:0]  select_a [LANES];
+  logic [3:0]  select_b [LANES];
+  logic [31:0] lane_a   [LANES];
+  logic [31:0] lane_b   [LANES];
 
   // rejected taps are zeroed on the first forward pass
-  always_comb begin
-    word_a = capture_item.macro_a ? ram_read_data_1 : ram_read_data_0;
-    word_b = capture_item.macro_a ? ram_read_data_0 : ram_read_data_1;
-    if (settings.mask) begin
-      word_a[31:0]  = capture_mask[0] ? word_a[31:0]  : 32'd0;
-      word_a[63:32] = capture_mask[1] ? word_a[63:32] : 32'd0;
-      word_b[31:0]  = capture_mask[2] ? word_b[31:0]  : 32'd0;
-      word_b[63:32] = capture_mask[3] ? word_b[63:32] : 32'd0;
+  assign read_keep = settings.mask ? mask_bits : 4'b1111;
+
+  // an edge pass scales the two samples of word a as operand b
+  always_ff @(posedge engine_clk) begin
+    select_a[0] <= half_select(read_item.macro_a, 1'b0, 1'b0, read_keep);
+    if (settings.scale) begin
+      select_b[0] <= half_select(read_item.macro_a, 1'b0, 1'b0, read_keep);
+      select_a[1] <= half_select(read_item.macro_a, 1'b0, 1'b1, read_keep);
+      select_b[1] <= half_select(read_item.macro_a, 1'b0, 1'b1, read_keep);
+    end else if (settings.adjacent) begin
+      select_b[0] <= half_select(read_item.macro_a, 1'b0, 1'b1, read_keep);
+      select_a[1] <= half_select(read_item.macro_a, 1'b1, 1'b0, read_keep);
+      select_b[1] <= half_select(read_item.macro_a, 1'b1, 1'b1, read_keep);
+    end else begin
+      select_b[0] <= half_select(read_item.macro_a, 1'b1, 1'b0, read_keep);
+      select_a[1] <= half_select(read_item.macro_a, 1'b0, 1'b1, read_keep);
+      select_b[1] <= half_select(read_item.macro_a, 1'b1, 1'b1, read_keep);
     end
   end
 
-  // an edge pass scales the two samples of word a as operand b
   always_comb begin
-    if (settings.scale) begin
-      lane_a[0] = word_a[31:0];
-      lane_b[0] = word_a[31:0];
-      lane_a[1] = word_a[63:32];
-      lane_b[1] = word_a[63:32];
-    end else if (settings.adjacent) begin
-      lane_a[0] = word_a[31:0];
-      lane_b[0] = word_a[63:32];
-      lane_a[1] = word_b[31:0];
-      lane_b[1] = word_b[63:32];
-    end else begin
-      lane_a[0] = word_a[31:0];
-      lane_b[0] = word_b[31:0];
-      lane_a[1] = word_a[63:32];
-      lane_b[1] = word_b[63:32];
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_a[lane] = pick(select_a[lane], ram_read_data_0[31:0], ram_read_data_0[63:32],
+                          ram_read_data_1[31:0], ram_read_data_1[63:32]);
+      lane_b[lane] = pick(select_b[lane], ram_read_data_0[31:0], ram_read_data_0[63:32],
+                          ram_read_data_1[31:0], ram_read_data_1[63:32]);
     end
   end
 
@@ -376,18 +409,19 @@ module fft_engine
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     fft_butterfly u_butterfly (
-      .clk         (engine_clk),
-      .inverse     (settings.inverse),
-      .power_pass  (settings.power),
-      .scale_pass  (settings.scale),
-      .sample_a    (lane_a[lane]),
-      .sample_b    (lane_b[lane]),
-      .twiddle_cos (capture_coefficient[lane][15:0]),
-      .twiddle_sin (capture_coefficient[lane][31:16]),
-      .result_a    (result_a[lane]),
-      .result_b    (result_b[lane]),
-      .power_a     (power_a[lane]),
-      .power_b     (power_b[lane])
+      .clk            (engine_clk),
+      .inverse        (settings.inverse),
+      .power_pass     (settings.power),
+      .scale_pass     (settings.scale),
+      .sample_a       (lane_a[lane]),
+      .sample_b       (lane_b[lane]),
+      .twiddle_cos    (capture_cos[lane]),
+      .twiddle_sin_re (capture_sin_re[lane]),
+      .twiddle_sin_im (capture_sin_im[lane]),
+      .result_a       (result_a[lane]),
+      .result_b       (result_b[lane]),
+      .power_a        (power_a[lane]),
+      .power_b        (power_b[lane])
     );
   end
 
@@ -400,29 +434,59 @@ module fft_engine
   // Write-back
   // ==========================================================================
 
-  logic [63:0] final_a;
-  logic [63:0] final_b;
+  // Each half of the write data is one of the four lane results, picked by
+  // a one-hot select decoded in the reduce stage. Results are numbered
+  // {lane, b}. An edge pass writes the scaled samples back to both halves of
+  // word a, and macro_a swaps the words between the macros.
+  function automatic logic [3:0] result_select(input logic scale,
+                                               input logic adjacent,
+                                               input logic macro_a,
+                                               input logic macro,
+                                               input logic upper);
+    logic word_b;
+    word_b = macro ^ macro_a;
+    if (scale) begin
+      return 4'(1) << {upper, 1'b1};
+    end
+    if (adjacent) begin
+      return 4'(1) << {word_b, upper};
+    end
+    return 4'(1) << {upper, word_b};
+  endfunction
 
-  always_comb begin
-    if (settings.scale) begin
-      final_a = {result_b[1], result_b[0]};
-      final_b = final_a;
-    end else if (settings.adjacent) begin
-      final_a = {result_b[0], result_a[0]};
-      final_b = {result_b[1], result_a[1]};
-    end else begin
-      final_a = {result_a[1], result_a[0]};
-      final_b = {result_b[1], result_b[0]};
+  logic [3:0] write_select [4];
+
+  always_ff @(posedge engine_clk) begin
+    for (int half = 0; half < 4; half++) begin
+      write_select[half] <= result_select(settings.scale, settings.adjacent, reduce_item.macro_a,
+                                          1'(half / 2), 1'(half % 2));
     end
   end
 
-  assign write_valid         = sum_valid;
-  assign write_item          = sum_item.item;
-  assign ram_write_0         = sum_valid && (!sum_item.single || !sum_item.macro_a);
-  assign ram_write_1         = sum_valid && (!sum_item.single || sum_item.macro_a);
-  assign ram_write_address_0 = sum_item.macro_a ? sum_item.address_b : sum_item.address_a;
-  assign ram_write_address_1 = sum_item.macro_a ? sum_item.address_a : sum_item.address_b;
-  assign ram_write_data_0    = sum_item.macro_a ? final_b : final_a;
-  assign ram_write_data_1    = sum_item.macro_a ? final_a : final_b;
+  // The write data is registered once more in the engine, because the
+  // buffer's own input registers stand at the macros, too far from the lanes
+  // for the saturation and the selection to reach them in the cycle. This
+  // costs one cycle a pass.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      ram_write_0 <= 1'b0;
+      ram_write_1 <= 1'b0;
+    end else begin
+      write_valid <= sum_valid;
+      ram_write_0 <= sum_valid && (!sum_item.single || !sum_item.macro_a);
+      ram_write_1 <= sum_valid && (!sum_item.single || sum_item.macro_a);
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    write_item          <= sum_item.item;
+    ram_write_address_0 <= sum_item.macro_a ? sum_item.address_b : sum_item.address_a;
+    ram_write_address_1 <= sum_item.macro_a ? sum_item.address_a : sum_item.address_b;
+    ram_write_data_0    <= {pick(write_select[1], result_a[0], result_b[0], result_a[1], result_b[1]),
+                            pick(write_select[0], result_a[0], result_b[0], result_a[1], result_b[1])};
+    ram_write_data_1    <= {pick(write_select[3], result_a[0], result_b[0], result_a[1], result_b[1]),
+                            pick(write_select[2], result_a[0], result_b[0], result_a[1], result_b[1])};
+  end
 
 endmodule

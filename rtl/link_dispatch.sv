@@ -75,8 +75,20 @@ module link_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  // Checks start at the first reset, because a random start state can show
+  // any request pattern before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(enqueue && head_valid && spare_valid && !dequeue))
         else $error("link_dispatch: beat enqueued with both entries full");
     end

@@ -307,8 +307,20 @@ module pilot_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  // Checks start at the first reset, because a random start state can show
+  // any request pattern before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(take && !s1_free))
         else $error("pilot_ingress: beat taken while the input register is held");
     end

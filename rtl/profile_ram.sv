@@ -106,8 +106,17 @@ module profile_ram (
   // Port conflict check
   // --------------------------------------------------------------------------
 
+  // Checks start at the first reset, because a random start state can show
+  // any request pattern before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && read_enable && write_enable) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen && read_enable && write_enable) begin
       assert (read_address[1:0] != write_address[1:0])
         else $error("profile_ram: read and write of macro %0d in one cycle", read_address[1:0]);
     end

@@ -184,7 +184,7 @@ module profile_unit
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      if (beat_sweep[3] || use_profile) begin
+      if (use_profile) begin
         profile_power[j] <= power_decode(read_data[16*j +: 16]);
       end else begin
         profile_power[j] <= '0;
@@ -193,11 +193,11 @@ module profile_unit
   end
 
   // --------------------------------------------------------------------------
-  // Update pipeline, stages 5 to 11
+  // Update pipeline, stages 5 to 10
   // --------------------------------------------------------------------------
 
-  logic                   update_valid    [5:11];
-  logic [6:0]             update_word     [5:11];
+  logic                   update_valid    [5:10];
+  logic [6:0]             update_word     [5:10];
   logic signed [44:0]     update_step     [4];
   logic signed [44:0]     update_scaled   [4];
   logic [3:0]             update_round;
@@ -208,16 +208,15 @@ module profile_unit
   logic [5:0]             profile_lead    [4];
   power_normal_t          profile_normal  [4];
   logic [63:0]            profile_float;
-  logic [POWER_WIDTH-1:0] profile_rounded [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int n = 5; n <= 11; n++) begin
+      for (int n = 5; n <= 10; n++) begin
         update_valid[n] <= 1'b0;
       end
     end else begin
       update_valid[5] <= beat_valid[4] && !beat_sweep[4];
-      for (int n = 6; n <= 11; n++) begin
+      for (int n = 6; n <= 10; n++) begin
         update_valid[n] <= update_valid[n-1];
       end
     end
@@ -225,7 +224,7 @@ module profile_unit
 
   always_ff @(posedge clk) begin
     update_word[5] <= beat_word[4];
-    for (int n = 6; n <= 11; n++) begin
+    for (int n = 6; n <= 10; n++) begin
       update_word[n] <= update_word[n-1];
     end
   end
@@ -268,32 +267,50 @@ module profile_unit
   assign write_address = {antenna, update_word[9]};
   assign update_last   = update_valid[9] && update_word[9] == 7'd127;
 
-  // stored value as the threshold sees it
   always_ff @(posedge clk) begin
     profile_float <= write_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Threshold samples
+  // --------------------------------------------------------------------------
+
+  // A compare beat is sampled from the read in stage 4 and an update beat as
+  // its stored value in stage 11. Both are chosen a stage early into one set
+  // of registers, so that the threshold compare and the mask write start
+  // from registers.
+  logic                     compare_next;
+  logic                     sample_valid;
+  logic                     sample_compare;
+  logic [6:0]               sample_word;
+  logic [4*POWER_WIDTH-1:0] sample_power;
+
+  assign compare_next = beat_valid[3] && beat_sweep[3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_valid   <= 1'b0;
+      sample_compare <= 1'b0;
+    end else begin
+      sample_valid   <= compare_next || update_valid[10];
+      sample_compare <= compare_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_word <= compare_next ? beat_word[3] : update_word[10];
     for (int j = 0; j < 4; j++) begin
-      profile_rounded[j] <= power_decode(profile_float[16*j +: 16]);
+      if (compare_next) begin
+        sample_power[POWER_WIDTH*j +: POWER_WIDTH] <= power_decode(read_data[16*j +: 16]);
+      end else begin
+        sample_power[POWER_WIDTH*j +: POWER_WIDTH] <= power_decode(profile_float[16*j +: 16]);
+      end
     end
   end
 
   // --------------------------------------------------------------------------
   // Threshold
   // --------------------------------------------------------------------------
-
-  logic                     sample_valid;
-  logic                     sample_compare;
-  logic [6:0]               sample_word;
-  logic [4*POWER_WIDTH-1:0] sample_power;
-
-  assign sample_compare = beat_valid[4] && beat_sweep[4];
-  assign sample_valid   = sample_compare || update_valid[11];
-  assign sample_word    = sample_compare ? beat_word[4] : update_word[11];
-
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      sample_power[POWER_WIDTH*j +: POWER_WIDTH] = sample_compare ? profile_power[j] : profile_rounded[j];
-    end
-  end
 
   tap_threshold u_tap_threshold (
     .clk            (clk),
@@ -319,9 +336,18 @@ module profile_unit
   // Protocol checks
   // --------------------------------------------------------------------------
 
+  // Checks start at the first reset, because a random start state can show
+  // any request pattern before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(sample_compare && update_valid[11]))
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
+      assert (!(compare_next && update_valid[10]))
         else $error("profile_unit: update and compare samples in one cycle");
       assert (!(sweep_active && pw_valid))
         else $error("profile_unit: tap power beat during a compare sweep");

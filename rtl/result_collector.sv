@@ -38,6 +38,18 @@ module result_collector (
   // Tag store
   // ==========================================================================
 
+  // Checks start at the first reset, because a random start state can show
+  // any request pattern before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [30:0] tag_entry [8][TAG_DEPTH];
   logic [1:0]  tag_write_slot [8];
   logic [1:0]  tag_read_slot [8];
@@ -84,8 +96,8 @@ module result_collector (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
+    always @(posedge clk) begin
+      if (rst_n && reset_seen) begin
         assert (!(write && tag_count[t] == 2'(TAG_DEPTH)))
           else $error("result_collector: tag store of tile %0d overflows", t);
         assert (!(pop && tag_count[t] == 2'd0))
@@ -233,8 +245,8 @@ module result_collector (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(enqueue && det_valid && spare_valid && !dequeue))
         else $error("result_collector: detector entry with both slots full");
     end

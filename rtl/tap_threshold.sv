@@ -356,21 +356,18 @@ module tap_threshold
   // --------------------------------------------------------------------------
 
   // The mask is held in natural tap order. Tap bitrev9(4w + j) of sample
-  // word w is mask bit {j[0], j[1], bitrev7(w)}.
+  // word w is mask bit {j[0], j[1], bitrev7(w)}. A compare sample is written
+  // a cycle after its compare, through a registered one-hot row enable, to
+  // keep the 512-bit write decode off the compare path. The last write of a
+  // sweep still lands three cycles before the widening can start.
   logic         mask_clk;
   logic         mask_enable;
+  logic         mask_write;
+  logic [127:0] mask_row;
+  logic [3:0]   mask_keep;
   logic [511:0] mask;
   logic [6:0]   sample_group;
   logic [6:0]   mask_group;
-
-  assign mask_enable = mask_fill || widen_count != 3'd0 || (sample_valid && sample_compare);
-
-  clock_gate u_mask_gate (
-    .clk       (clk),
-    .enable    (mask_enable),
-    .test_mode (test_mode),
-    .gated_clk (mask_clk)
-  );
 
   always_comb begin
     for (int i = 0; i < 7; i++) begin
@@ -379,15 +376,39 @@ module tap_threshold
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_write <= 1'b0;
+    end else begin
+      mask_write <= sample_valid && sample_compare;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 128; row++) begin
+      mask_row[row] <= sample_valid && sample_compare && sample_group == 7'(row);
+    end
+    mask_keep <= keep;
+  end
+
+  assign mask_enable = mask_fill || widen_count != 3'd0 || mask_write;
+
+  clock_gate u_mask_gate (
+    .clk       (clk),
+    .enable    (mask_enable),
+    .test_mode (test_mode),
+    .gated_clk (mask_clk)
+  );
+
   always_ff @(posedge mask_clk) begin
     if (mask_fill) begin
       mask <= '1;
     end else if (widen_count != 3'd0) begin
       mask <= mask | {mask[510:0], mask[511]} | {mask[0], mask[511:1]};
-    end else if (sample_valid && sample_compare) begin
+    end else begin
       for (int q = 0; q < 512; q++) begin
-        if (sample_group == 7'(q)) begin
-          mask[q] <= keep[{q[7], q[8]}];
+        if (mask_row[q % 128]) begin
+          mask[q] <= mask_keep[{q[7], q[8]}];
         end
       end
     end
@@ -402,8 +423,17 @@ module tap_threshold
   // Protocol checks
   // --------------------------------------------------------------------------
 
+  // Checks start at the first reset, because a random start state can show
+  // any request pattern before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(seg_start && state != IDLE))
         else $error("tap_threshold: seg_start before tap_done");
       assert (!(sample_valid && sample_compare && state != SWEEP))

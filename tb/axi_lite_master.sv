@@ -86,7 +86,7 @@ module axi_lite_master (
 
   function automatic void fail(string reason);
     if (!failed) begin
-      $display("BENCH FAIL axi: %s at %0t", reason, $realtime);
+      $display("BENCH FAIL axi: %s at %0.3f ns", reason, $realtime);
     end
     failed = 1;
     $finish;
@@ -132,16 +132,16 @@ module axi_lite_master (
 
       // handshakes at the coming edge
       reset_at_edge = !aresetn;
-      aw_fire = aresetn && awvalid && awready;
-      w_fire  = aresetn && wvalid && wready;
-      b_fire  = aresetn && bvalid && bready;
-      ar_fire = aresetn && arvalid && arready;
-      r_fire  = aresetn && rvalid && rready;
-      hold_b  = aresetn && bvalid && !bready;
-      hold_r  = aresetn && rvalid && !rready;
-      held_bresp = bresp;
-      held_rdata = rdata;
-      held_rresp = rresp;
+      aw_fire       = aresetn && awvalid && awready;
+      w_fire        = aresetn && wvalid && wready;
+      b_fire        = aresetn && bvalid && bready;
+      ar_fire       = aresetn && arvalid && arready;
+      r_fire        = aresetn && rvalid && rready;
+      hold_b        = aresetn && bvalid && !bready;
+      hold_r        = aresetn && rvalid && !rready;
+      held_bresp    = bresp;
+      held_rdata    = rdata;
+      held_rresp    = rresp;
       if (aresetn) begin
         aw_count += aw_fire;
         w_count  += w_fire;
@@ -149,11 +149,11 @@ module axi_lite_master (
         ar_count += ar_fire;
         r_count  += r_fire;
       end else begin
-        aw_count = 0;
-        w_count  = 0;
-        b_count  = 0;
-        ar_count = 0;
-        r_count  = 0;
+        aw_count    = 0;
+        w_count     = 0;
+        b_count     = 0;
+        ar_count    = 0;
+        r_count     = 0;
         reset_acted = 1;
       end
       in_reset = !aresetn;

@@ -23,6 +23,8 @@ module chest_tb;
   localparam int          RESET_CYCLES   = 16;
   localparam int          SETTLE_CYCLES  = 16;
   localparam int          QUIET_CYCLES   = 200;
+  localparam int          SWEEP_POINTS   = 22;
+  localparam int          SWEEP_STEP     = 150;
   localparam int          CLEAR_LIMIT    = 20000;
   localparam int          STALL_LIMIT    = 40000;
   localparam longint      CYCLE_LIMIT    = 400000;
@@ -386,7 +388,8 @@ module chest_tb;
   // and the tile of the block before it each have a free bank, because a
   // block loading behind a draining bank may stall the shared dispatch bus.
   // No bound holds for a first beat that cuts the open block short, or for
-  // the first beat after such a block.
+  // the first beat after such a block. The count restarts whenever the
+  // bound lapses, for example while CTRL.configured is clear.
   function automatic void track_offer(longint edge_number);
     int tile;
     if (!rst_n || core_reset_acted || !pilot_valid || !pilot_first) begin
@@ -413,6 +416,8 @@ module chest_tb;
         fail($sformatf("first beat of a block to tile %0d waited over %0d cycles with a free bank",
                        tile, START_WAIT));
       end
+    end else begin
+      offer_stalls = 0;
     end
   endfunction
 
@@ -1607,6 +1612,24 @@ module chest_tb;
       end
     join
 
+    // Minimum resets swept over the processing of the first segments, so
+    // that every stage of a tile sees rst_n. State that a reset leaves
+    // behind shows up in the replay that follows.
+    for (int point = 1; point <= SWEEP_POINTS; point++) begin
+      fork
+        play(0, in_count);
+        begin
+          wait (blocks_started > 0);
+          step(point * SWEEP_STEP);
+          align(1'(point % 2));
+          assert_core_reset();
+          step(RESET_CYCLES);
+          release_core_reset();
+          play_abort = 0;
+        end
+      join
+    end
+
     // full replay and check
     fork
       play(0, in_count);
@@ -1651,14 +1674,14 @@ module chest_tb;
   endtask
 
   task automatic run_reset_random();
-    int     core_cycles;
-    int     axi_edges;
-    int     edges;
-    bit     release_phase;
+    int core_cycles;
+    int axi_edges;
+    int edges;
+    bit release_phase;
     det_mode = 1;
     load_case("small");
-    core_cycles  = $urandom_range(RESET_CYCLES, 4 * RESET_CYCLES);
-    axi_edges    = $urandom_range(RESET_CYCLES, 3 * RESET_CYCLES);
+    core_cycles   = $urandom_range(RESET_CYCLES, 4 * RESET_CYCLES);
+    axi_edges     = $urandom_range(RESET_CYCLES, 3 * RESET_CYCLES);
     release_phase = 0;
     edges         = 0;
     $display("random start: rst_n low for %0d clk cycles, s_axi_aresetn for %0d axi_clk edges", core_cycles, axi_edges);

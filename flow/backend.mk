@@ -1,0 +1,140 @@
+# ============================================================================
+# backend.mk : clock tree, routing, finishing and hand-off views
+# ============================================================================
+
+BACKEND_COMMON := flow/backend_common.tcl $(PNR_COMMON) /opt/signoff/sdc.tcl
+HANDOFF_VIEWS  := $(TILE_BUILD)/views
+
+.PHONY: cts-tile route-tile finish-tile views-tile cts-top route-top finish-top
+
+# What a stage hashes into its stamp besides its input: its script, the
+# shared scripts, both modes' constraints and the tool.
+stage_inputs = sha256sum $(1) $(2) $(BACKEND_COMMON) $(3); openroad -version
+
+TILE_CONSTRAINTS := $(wildcard constraints/chest_tile_*.sdc)
+TOP_CONSTRAINTS  := $(wildcard constraints/chest_top_*.sdc)
+
+# ----------------------------------------------------------------------------
+# Tile clock tree, routing and final database
+# ----------------------------------------------------------------------------
+
+$(TILE_BUILD)/4_cts.sha256: $(TILE_BUILD)/3_place.odb FORCE
+	$(call content_stamp,$(call stage_inputs,$<,flow/tile/4_cts.tcl,$(TILE_CONSTRAINTS)))
+
+$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/4_cts.sha256
+	$(call run_stage,$(@D)/4_cts.log,flow/tile/4_cts.tcl)
+	cat $(@D)/4_cts.rpt
+
+$(TILE_BUILD)/5_route.sha256: $(TILE_BUILD)/4_cts.odb FORCE
+	$(call content_stamp,$(call stage_inputs,$<,flow/tile/5_route.tcl,$(TILE_CONSTRAINTS)))
+
+$(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/5_route.sha256
+	$(call run_stage,$(@D)/5_route.log,flow/tile/5_route.tcl)
+	cat $(@D)/5_route.rpt
+
+$(TILE_BUILD)/6_final.sha256: $(TILE_BUILD)/5_route.odb FORCE
+	$(call content_stamp,$(call stage_inputs,$<,flow/tile/6_finish.tcl,))
+
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/6_final.sha256
+	$(call run_stage,$(@D)/6_finish.log,flow/tile/6_finish.tcl)
+
+# ----------------------------------------------------------------------------
+# Top clock tree, routing and final database
+# ----------------------------------------------------------------------------
+
+TOP_BLOCK_VIEWS := $(HANDOFF_VIEWS)/chest_tile_slow.lib $(HANDOFF_VIEWS)/chest_tile_fast.lib
+
+$(TOP_BUILD)/4_cts.sha256: $(TOP_BUILD)/3_place.odb $(TOP_BLOCK_VIEWS) FORCE
+	$(call content_stamp,$(call stage_inputs,$< $(TOP_BLOCK_VIEWS),flow/top/4_cts.tcl,$(TOP_CONSTRAINTS)))
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.sha256
+	$(call run_stage,$(@D)/4_cts.log,flow/top/4_cts.tcl)
+	cat $(@D)/4_cts.rpt
+
+$(TOP_BUILD)/5_route.sha256: $(TOP_BUILD)/4_cts.odb FORCE
+	$(call content_stamp,$(call stage_inputs,$< $(TOP_BLOCK_VIEWS),flow/top/5_route.tcl,$(TOP_CONSTRAINTS)))
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.sha256
+	$(call run_stage,$(@D)/5_route.log,flow/top/5_route.tcl)
+	cat $(@D)/5_route.rpt
+
+$(TOP_BUILD)/6_final.sha256: $(TOP_BUILD)/5_route.odb FORCE
+	$(call content_stamp,$(call stage_inputs,$<,flow/top/6_finish.tcl,))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.sha256
+	$(call run_stage,$(@D)/6_finish.log,flow/top/6_finish.tcl)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The memories have no layout in the kit and stay empty references, which
+# the chip resolves with its own memory layouts. The top takes the tile's
+# own GDS.
+CELL_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS   := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+GDS_EMPTY  := fakeram_256x64|fakeregfile_128x64
+
+stream_gds = python3 flow/stream_gds.py \
+  --def   $(1)/6_final.def \
+  --top   $(2) \
+  --tech  $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --lef   $(GDS_LEFS) $(3) \
+  --gds   $(CELL_GDS) $(4) \
+  --empty '$(GDS_EMPTY)' \
+  --out   $(1)/6_final.gds.tmp > $(1)/6_final_gds.log 2>&1 || { cat $(1)/6_final_gds.log; exit 1; }
+
+$(TILE_BUILD)/6_final_gds.sha256: $(TILE_BUILD)/6_final.odb FORCE
+	$(call content_stamp,sha256sum $(@D)/6_final.def flow/stream_gds.py $(CELL_GDS) $(GDS_LEFS); klayout -v)
+
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final_gds.sha256
+	$(call stream_gds,$(@D),chest_tile,,)
+	mv $@.tmp $@
+
+$(TOP_BUILD)/6_final_gds.sha256: $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds $(HANDOFF_VIEWS)/chest_tile.lef FORCE
+	$(call content_stamp,sha256sum $(@D)/6_final.def $(TILE_BUILD)/6_final.gds $(HANDOFF_VIEWS)/chest_tile.lef \
+	  flow/stream_gds.py $(CELL_GDS) $(GDS_LEFS); klayout -v)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final_gds.sha256
+	$(call stream_gds,$(@D),chest_top,$(HANDOFF_VIEWS)/chest_tile.lef,$(TILE_BUILD)/6_final.gds)
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Tile hand-off views
+# ----------------------------------------------------------------------------
+
+# Each timing view is written in an OpenROAD session of its own, with one
+# corner loaded.
+VIEW_CORNER_slow    := SS
+VIEW_CORNER_typical := TT
+VIEW_CORNER_fast    := FF
+
+$(TILE_BUILD)/7_views.sha256: $(TILE_BUILD)/6_final.odb FORCE
+	$(call content_stamp,$(call stage_inputs,$<,flow/tile/7_views.tcl,$(TILE_CONSTRAINTS)))
+
+$(HANDOFF_VIEWS)/chest_tile.lef: $(TILE_BUILD)/7_views.sha256
+	VIEW=abstract $(call run_stage,$(TILE_BUILD)/7_views_abstract.log,flow/tile/7_views.tcl)
+
+$(HANDOFF_VIEWS)/chest_tile_%.lib: $(TILE_BUILD)/7_views.sha256
+	VIEW=timing CORNER=$(VIEW_CORNER_$*) $(call run_stage,$(TILE_BUILD)/7_views_$*.log,flow/tile/7_views.tcl)
+	cat $(HANDOFF_VIEWS)/chest_tile_$*.rpt
+
+# The SDC is resolved on the slow corner's extracted parasitics.
+$(HANDOFF_VIEWS)/chest_tile_%.sdc: $(HANDOFF_VIEWS)/chest_tile_slow.lib
+	VIEW=sdc MODE=$* $(call run_stage,$(TILE_BUILD)/7_views_$*.log,flow/tile/7_views.tcl)
+
+HANDOFF_FILES := $(HANDOFF_VIEWS)/chest_tile.lef \
+                 $(foreach role,slow typical fast,$(HANDOFF_VIEWS)/chest_tile_$(role).lib) \
+                 $(HANDOFF_VIEWS)/chest_tile_func.sdc $(HANDOFF_VIEWS)/chest_tile_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+cts-tile:    $(TILE_BUILD)/4_cts.odb
+route-tile:  $(TILE_BUILD)/5_route.odb
+finish-tile: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
+views-tile:  $(HANDOFF_FILES)
+cts-top:     $(TOP_BUILD)/4_cts.odb
+route-top:   $(TOP_BUILD)/5_route.odb
+finish-top:  $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds

@@ -1,0 +1,246 @@
+# ============================================================================
+# common_pnr.tcl : kit loading and stage checks for place and route
+# ============================================================================
+
+set platform_dir $::env(PLATFORM_DIR)
+set_thread_count $::env(NUM_THREADS)
+source $platform_dir/liberty_suppressions.tcl
+
+set vt_flavours    {R L SL}
+set macro_masters  {fakeregfile_128x64 fakeram_256x64}
+
+# ----------------------------------------------------------------------------
+# Units
+# ----------------------------------------------------------------------------
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
+}
+
+proc round_up {value step} {
+  return [expr {round(ceil($value / $step - 1e-9) * $step * 1000) / 1000.0}]
+}
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+proc read_kit_lefs {args} {
+  global platform_dir vt_flavours macro_masters
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_flavours {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  foreach lef $args {
+    read_lef $lef
+  }
+}
+
+# Corner SS is 0.63 V and 100 C, FF is 0.77 V and 25 C.
+proc read_kit_libs {corner args} {
+  global platform_dir vt_flavours macro_masters
+  set lib_dir $platform_dir/lib/NLDM
+  foreach vt $vt_flavours {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  }
+  foreach macro $macro_masters {
+    read_liberty $lib_dir/$macro.lib
+  }
+  foreach lib $args {
+    read_liberty $lib
+  }
+}
+
+# Repair follows the cell list that synthesis was given.
+proc set_repair_dont_use {} {
+  set_dont_use [get_lib_cells [lmap pattern $::env(DONT_USE) {string cat */ $pattern}]]
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+# Every DFFHQN becomes the SDFH of the same drive and flavour, keeping its
+# name and nets. SI and SE share one tie-low cell per flop until the chains
+# are stitched. Constant nets from synthesis get one tie cell per load
+# first, so that the scan ties are not split again.
+proc insert_scan_flops {} {
+  foreach tie {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+    repair_tie_fanout -separation 0.5 $tie
+  }
+  set db      [ord::get_db]
+  set block   [ord::get_db_block]
+  set tie_low [$db findMaster TIELOx1_ASAP7_75t_R]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQN(x[123])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} {
+      continue
+    }
+    set name [$inst getName]
+    set connections {}
+    foreach pin {CLK D QN} {
+      lappend connections $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [$db findMaster SDFH${drive}_ASAP7_75t_$vt] $name]
+    foreach {pin net} $connections {
+      if {$net ne "NULL"} {
+        [$flop findITerm $pin] connect $net
+      }
+    }
+    set tie [odb::dbInst_create $block $tie_low ${name}_scan_tie]
+    set tie_net [odb::dbNet_create $block ${name}_scan_tie]
+    [$tie findITerm L] connect $tie_net
+    [$flop findITerm SI] connect $tie_net
+    [$flop findITerm SE] connect $tie_net
+    incr swapped
+  }
+  puts "Scan flops   $swapped DFFHQN swapped for SDFH, chains not stitched"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# OpenSTA only warns when an SDC object query matches nothing. The SDC is
+# read with its output captured, and any such warning stops the stage.
+proc read_constraints {sdc_file} {
+  if {![file exists $sdc_file]} {
+    utl::error FLW 1 "Constraints $sdc_file not found."
+  }
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc_file} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    utl::error FLW 2 "Reading $sdc_file failed: $message"
+  }
+  set misses [regexp -all -inline -line {^.*WARNING STA-\d+.*not found.*$} $log]
+  if {[llength $misses] > 0} {
+    utl::error FLW 3 "$sdc_file has [llength $misses] constraint(s) that match nothing."
+  }
+}
+
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+  set log [utl::teeStringEnd]
+  if {[regexp -line {^Warning: There (is|are) \d+ .*$} $log]} {
+    utl::error FLW 4 "check_setup found unconstrained or unclocked logic."
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Macro and supply checks
+# ----------------------------------------------------------------------------
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set errors 0
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+      puts "Macro $name is [$inst getPlacementStatus], not fixed"
+      incr errors
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "Macro $name lies outside the core"
+      incr errors
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      puts "Macro $name is off the manufacturing grid"
+      incr errors
+    }
+  }
+  foreach first $macros {
+    foreach second $macros {
+      if {[$first getId] >= [$second getId]} {
+        continue
+      }
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+          [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        puts "Macros [$first getName] and [$second getName] overlap"
+        incr errors
+      }
+    }
+  }
+  if {$errors > 0} {
+    utl::error FLW 5 "$errors macro placement error(s)."
+  }
+  puts "Macros: [llength $macros] placed, fixed, inside the core and apart"
+}
+
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        if {$open < 20} {
+          puts "Supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    utl::error FLW 6 "$open supply pin(s) unconnected."
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+  puts "Supplies: every supply pin connected, VDD and VSS grids whole"
+}
+
+# ----------------------------------------------------------------------------
+# Utilisation
+# ----------------------------------------------------------------------------
+
+# Cells, taps and macros over the core, as sign-off counts it.
+proc report_utilisation {} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+  puts [format "Utilisation  %.1f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
+    [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+}

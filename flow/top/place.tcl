@@ -1,0 +1,57 @@
+# ============================================================================
+# place.tcl : chest_top global and detailed placement of the spine
+# ============================================================================
+
+source [file dirname [info script]]/../common_pnr.tcl
+
+set build_dir $::env(TOP_BUILD)
+set report    $build_dir/3_place.timing.rpt
+read_db $build_dir/2_floorplan.odb
+read_kit_libs SS $::env(TILE_VIEWS)/chest_tile_slow.lib
+
+# ----------------------------------------------------------------------------
+# Constraints and checks before placement
+# ----------------------------------------------------------------------------
+
+read_constraints $::env(TOP_SDC)
+source $platform_dir/setRC.tcl
+check_constrained
+check_macros
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set start [clock seconds]
+set_repair_dont_use
+
+# The ports are placed again once the cells have a first position, so
+# that each lands near the logic behind it.
+global_placement -skip_io -density 0.60
+source [file dirname [info script]]/ports.tcl
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+check_placement -verbose
+puts [format "Placement took %d s" [expr {[clock seconds] - $start}]]
+
+# ----------------------------------------------------------------------------
+# Supplies and reports
+# ----------------------------------------------------------------------------
+
+global_connect
+check_supplies
+estimate_parasitics -placement
+report_utilisation
+
+set channel [open $report w]
+puts $channel "chest_top after placement, SS, tiles by their placed view, wires from setRC.tcl, ideal clocks"
+close $channel
+tee -append -file $report {report_worst_slack -max -digits 1}
+tee -append -file $report {report_tns -digits 1}
+tee -append -file $report {report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1}
+
+write_db $build_dir/3_place.odb

@@ -43,3 +43,11 @@ set_input_delay  {*}$outside -max 450 [get_ports {rst_n test_mode scan_en scan_i
 set_input_delay  {*}$outside -min 0   [get_ports {rst_n test_mode scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 500 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0   [get_ports scan_out[*]]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# The test controller holds test_mode low in functional operation. It only
+# opens the clock gates, so it is not timed against their enables here.
+set_case_analysis 0 [get_ports test_mode]

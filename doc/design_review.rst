@@ -9,14 +9,15 @@ The plan was reviewed before design work by working concrete cases through
 it: traffic, limits, errors, mode changes and the budgets. Each finding below
 was shown with a failing case. The fix is now part of the Channel Estimator
 Specification or the Interface Datasheet, and each row names the testbench
-run or script that covers it. A row stays open until that run passes.
+run or script that covers it. A row is closed when a passing run covers it,
+and otherwise stays open with the reason.
 
 The following table records findings R1 to R12 from the review and N1 to N4,
 which were found afterwards by reading the plan against the same cases.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 32 31 16 8
+   :widths: 5 8 26 26 17 18
 
    * - Id
      - Severity
@@ -34,7 +35,7 @@ which were found afterwards by reading the plan against the same cases.
        throughput holds is stated (Interface Datasheet, section 3.5), and the
        collector grants only tiles with a segment ready.
      - workload, port_order, backpressure
-     - open
+     - closed, all three pass
    * - R2
      - High
      - The receiver could load only behind the transmitter in the same bank,
@@ -44,7 +45,7 @@ which were found afterwards by reading the plan against the same cases.
        receiver loads a free or draining bank.
      - lone (N = 1 to 3 blocks to one tile, all out within N x 3,300 + 5
        cycles)
-     - open
+     - closed, lone passes
    * - R3
      - High
      - ``axi_clk`` was divided inside the top with no phase at the boundary.
@@ -54,9 +55,10 @@ which were found afterwards by reading the plan against the same cases.
      - Port ``axi_clk_en`` from the chip's clock controller enables the
        clock gate, so the phase is fixed at the boundary and the divider has
        no state or reset.
-     - reset runs (release on odd and even edges, access in the first cycle
-       after), STA of ``s_axi_*`` on ``axi_clk``
-     - open
+     - reset_core, reset_axi, reset_random (release on odd and even edges,
+       access in the first cycle after), STA of ``s_axi_*`` on ``axi_clk``
+     - open, the reset runs pass, and the ``s_axi_*`` constraints are in
+       place but not yet signed off
    * - R4
      - High
      - Header and tag had no CDM group or n_SCID, so ports 0 and 2 of one
@@ -65,7 +67,7 @@ which were found afterwards by reading the plan against the same cases.
      - Header and tag carry the port and n_SCID, which selects ``NID0`` or
        ``NID1``, and ``c_init`` is computed for every block.
      - nscid
-     - open
+     - closed, nscid passes
    * - R5
      - Medium
      - A 16-bit linear profile with a truncating shift stalled (shift 4, P
@@ -74,7 +76,8 @@ which were found afterwards by reading the plan against the same cases.
      - The profile is a 16-bit float, updated in wide fixed point with
        round-to-nearest.
      - snr (floor within 0.5 dB at -5, 10 and 30 dB)
-     - open
+     - closed, snr passes, and the model check puts the floors at +0.14,
+       +0.27 and +0.38 dB
    * - R6
      - Medium
      - An early ``pilot_last`` on beat 99 put every later segment of the
@@ -83,7 +86,7 @@ which were found afterwards by reading the plan against the same cases.
        and long blocks and bad headers. Flagged segments skip the profile
        and carry an error bit.
      - malformed
-     - open
+     - closed, malformed passes
    * - R7
      - Medium
      - Profile words in natural tap order put four read-modify-writes a
@@ -93,16 +96,17 @@ which were found afterwards by reading the plan against the same cases.
        four macros, and the read-to-write distance is odd.
      - ``profile_ram`` assertion, snr and clear (back-to-back segments of one
        antenna)
-     - open
+     - closed, the assertion never fires in any run, and snr and clear pass
    * - R8
      - Medium
      - Choosing ``LANES`` from the cell count could give one lane, about
        5,400 cycles a segment, and the budget left out the fourth profile
        sweep.
      - ``LANES`` stays 2, and an error in the cell estimate corrects the
-       planned size. The budget is recounted at 3,080 cycles.
+       planned size. The budget is recounted at 3,080 cycles, and at
+       most 3,021 as built.
      - workload (``segment_cycles`` at most 3,300)
-     - open
+     - closed, 3,004 cycles
    * - R9
      - Medium
      - The Gold sequence jump holds the first beat of a block at the port for
@@ -110,29 +114,30 @@ which were found afterwards by reading the plan against the same cases.
      - Latency counts from the transfer. The wait at a block start is held
        within 32 cycles and stated as ``pilot_ready`` behaviour.
      - latency script (wait at most 32, transfer to tile input at most 6)
-     - open
+     - closed, a wait of 18 cycles and 6 cycles to
+       the tile
    * - R10
      - Medium
      - A registered grant in an idle collector added one or two cycles to
        the five-cycle output latency.
      - The grant is decided from the valid one stage ahead.
      - latency script (tile 7 output register to ``det_valid`` at most 5)
-     - open
+     - closed, 5 cycles for tiles 4 to 7
    * - R11
      - Medium
      - Unstaged ``cfg_*`` and ``sts_*`` paths of about 570 um to the far
        tiles left about 100 ps of slack.
      - Both buses pass through the station registers for tiles 4 to 7.
      - flat timing in all eight contexts
-     - open
+     - open, flat timing has not been run
    * - R12
      - Medium
      - A full-scale RE (32767, 32767) descrambled by the conjugate pilot
        reaches 46,341 and wraps on the 16-bit link.
      - The pilot's 1/sqrt(2) and the OCC's 1/2 are applied with rounding and
        saturation, bit-exact with the model.
-     - fullscale
-     - open
+     - edges (case ``fullscale``)
+     - closed, edges passes
    * - N1
      - High
      - A 100 MHz carrier at 30 kHz has 273 resource blocks, 1,638 REs per
@@ -141,8 +146,8 @@ which were found afterwards by reading the plan against the same cases.
      - The last block of a group starts at ``N - 1,024`` and overlaps the one
        before, and the detector drops repeats by the tag's first RE
        (Interface Datasheet, section 3.2).
-     - carrier_edge
-     - open
+     - edges (case ``carrier_edge``)
+     - closed, edges passes
    * - N2
      - High
      - A reset of the AXI4-Lite domain alone cleared ``NID0``, ``NID1`` and
@@ -151,8 +156,8 @@ which were found afterwards by reading the plan against the same cases.
      - ``CTRL.configured`` gates block starts, and while it is clear the
        ``cfg_*`` bus holds its last value (Interface Datasheet, sections 6.2
        and 7.2).
-     - reset runs
-     - open
+     - reset_axi
+     - closed, reset_axi passes
    * - N3
      - High
      - ``axi_clk_en`` had no timing budget, so a late enable could make
@@ -161,7 +166,9 @@ which were found afterwards by reading the plan against the same cases.
        Datasheet, section 2.2). The gate is placed at the root of the
        ``clk`` tree, and its clock-gating hold is checked at both corners.
      - STA of the clock gate enable at SS and FF
-     - open
+     - open, the budget is stated with a 0 ps minimum, and the
+       clock-gating hold of the ``axi_clk`` gate can be judged only after a
+       clock tree of the top
    * - N4
      - Medium
      - A profile clear written as a pulse could be lost when it met an
@@ -169,13 +176,14 @@ which were found afterwards by reading the plan against the same cases.
      - The request is held until the tile acknowledges, and the pending bits
        can be read (Interface Datasheet, sections 6.3 and 8.3).
      - clear
-     - open
+     - closed, clear passes
 
 2. Tight Budgets
 ================
 
 Two budgets were found tight rather than broken. The spine carries the top
-ports and the tile links on M5 and M7, so it is planned at about 70 um and
-set from the first global route (Channel Estimator Specification, section
-6.2). Four working-buffer macros in one stack take 134 of the tile's 143 um,
-so they are placed in two columns (section 6.1).
+ports and the tile links on M5 and M7, so it is planned at 70.2 um and set
+from the first global route (Channel Estimator Specification, section 6.4).
+Four working-buffer macros in one stack took 134 of the planned tile's
+143 um, so they are placed in two stacks of two, one either side of the
+engine (section 6.2).

@@ -5,12 +5,13 @@ Integration Notes
 1. Block
 ========
 
-``chest_top`` is delivered as one hard block of about 260 by 600 um that
+``chest_top`` is delivered as one hard block of about 306 by 711 um that
 contains eight copies of ``chest_tile`` and 64 SRAM macros (Channel
-Estimator Specification, section 6.2). Every signal port lies on the south
-edge, within the 70 um of the central spine, toward the receive FFT and the
-MIMO detector. The block routes signals on M1 to M7 and carries its power
-mesh on M8 and M9, so its abstract blocks every layer over the outline. The
+Estimator Specification, section 6.4). Every signal port lies on the south
+edge, within the 70.2 um of the central spine, toward the receive FFT and
+the MIMO detector. The block routes signals on M2 to M7, with M1 for cell
+pins and rails, and carries its power mesh on M8 and M9, so its abstract
+blocks every layer over the outline. The
 ports, formats, registers and port timing are given in the Interface
 Datasheet.
 
@@ -31,7 +32,9 @@ and no timing check of the block alone can show that.
 
 In the shift mode port ``clk`` carries the scan clock at up to 125 MHz, with
 ``test_mode`` and ``scan_en`` high. ``test_mode`` opens every clock gate, so
-``axi_clk_en`` has no effect in that mode.
+``axi_clk_en`` has no effect in that mode. In the func mode the chip's test
+controller must hold ``test_mode`` low, because the block's func constraints
+set it to 0 by case analysis.
 
 3. Port Timing
 ==============
@@ -100,12 +103,12 @@ shift modes only, and the scan port budgets apply in the shift mode
 ========
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. Its
-supply pins are bump sites on M9 at a pitch of 50 um for each supply, the
+supply pins are bump sites on M9 at a pitch of 30 um for each supply, the
 two arrays offset by half a pitch (Channel Estimator Specification, section
 7.2). The chip must connect a bump, or an equivalent feed, at every site.
 The 3% static drop allowed on each rail is counted from those sites, so the
 drop in the package and bumps is the chip's. The estimated power is about
-280 mW, of which 144 mW is in the macros, and it will be replaced by the
+410 mW, of which 144 mW is in the macros, and it will be replaced by the
 figure from the workload run.
 
 9. Hand-off Views

@@ -121,9 +121,9 @@ carries ``r(m)`` and the OCC weight ``w_f(m mod 2)``.
 The header is valid with ``pilot_first`` and is laid out as in the following
 table.
 
-=====================  =========  ==========================================
+======================  =========  ==========================================
 Bits of ``pilot_user``  Field      Range
-=====================  =========  ==========================================
+======================  =========  ==========================================
 ``[5:0]``               antenna    0 to 63
 ``[7:6]``               cdm_group  0 to 2 (lambda)
 ``[8]``                 occ        0 for ``w_f = (+1, +1)``, 1 for ``(+1, -1)``
@@ -131,7 +131,7 @@ Bits of ``pilot_user``  Field      Range
 ``[14:10]``             slot       0 to 19 (slot in the frame)
 ``[18:15]``             symbol     0 to 13 (symbol in the slot)
 ``[29:19]``             first_re   even, 0 to 1,024
-=====================  =========  ==========================================
+======================  =========  ==========================================
 
 The DMRS port that a block produces is its CDM group and OCC code. The
 upstream sends a CDM group once for each port that it is to produce.
@@ -155,17 +155,20 @@ when its header is in range and ``pilot_last`` is high on beat 127 and on no
 other beat. Any other block is flagged, and the cases are handled as in the
 following table.
 
-=====================================  ====================================
-Event                                  Outcome
-=====================================  ====================================
-``pilot_last`` on beat ``k < 127``     Beats ``k+1`` to 127 are zero; flagged
-``pilot_first`` on beat ``k``, 0<k<128  Open block ends with zero beats;
-                                       flagged; the beat starts a new block
-``pilot_last`` low on beat 127         Block ends at 128 beats; flagged
-Beats after beat 127, no ``first``     Accepted and dropped
-Beat with ``first`` low, no block open  Accepted and dropped
-Header out of range                    Flagged
-=====================================  ====================================
+=======================================  ======================================
+Event                                    Outcome
+=======================================  ======================================
+``pilot_last`` on beat ``k < 127``       Beats ``k+1`` to 127 are zero, and
+                                         the block is flagged
+``pilot_first`` on beat ``k``, 0<k<128   The open block ends with zero beats
+                                         and is flagged, and the beat starts
+                                         a new block
+``pilot_last`` low on beat 127           The block ends at 128 beats and is
+                                         flagged
+Beats after beat 127, no ``first``       Accepted and dropped
+Beat with ``first`` low, no block open   Accepted and dropped
+Header out of range                      Flagged
+=======================================  ======================================
 
 Inserted zero beats are made inside the block while ``pilot_ready`` is low.
 A flagged block is processed without the profile (section 5.3), leaves with
@@ -345,24 +348,24 @@ served at a time.
 The following table lists the registers. ``RW`` registers are cleared by
 ``s_axi_aresetn``, counters and pending bits by ``rst_n``.
 
-=======  ============  ======  =========  ====================================
-Offset   Name          Access  Reset      Content
-=======  ============  ======  =========  ====================================
-0x00     ``ID``        RO      0x43480100 Block identifier and version
-0x04     ``CTRL``      RW      0          [0] configured
-0x08     ``NID0``      RW      0          [15:0] ``N_ID`` for ``n = 0``
-0x0C     ``NID1``      RW      0          [15:0] ``N_ID`` for ``n = 1``
-0x10     ``TILECFG``   RW      0x00031440 [7:0] thr, unsigned 4.4;
-                                          [11:8] shift; [14:12] neighbours;
-                                          [17:16] passes
-0x14     ``CLEAR0``    W1S/RO  0          Profile clear of antennas 0 to 31;
-                                          reads the pending bits
-0x18     ``CLEAR1``    W1S/RO  0          Antennas 32 to 63, as ``CLEAR0``
-0x1C     ``STATUS``    RO      0          [7:0] tile busy
-0x20     ``BLOCKS``    RO      0          Blocks accepted, wraps
-0x24     ``ERRORS``    RO      0          Flagged blocks, wraps
-0x28     ``SEGMENTS``  RO      0          Segments sent to the detector, wraps
-=======  ============  ======  =========  ====================================
+=======  ============  ======  ==========  ===================================
+Offset   Name          Access  Reset       Content
+=======  ============  ======  ==========  ===================================
+0x00     ``ID``        RO      0x43480100  Block identifier and version
+0x04     ``CTRL``      RW      0           [0] configured
+0x08     ``NID0``      RW      0           [15:0] ``N_ID`` for ``n = 0``
+0x0C     ``NID1``      RW      0           [15:0] ``N_ID`` for ``n = 1``
+0x10     ``TILECFG``   RW      0x00031440  [7:0] thr, unsigned 4.4;
+                                           [11:8] shift; [14:12] neighbours;
+                                           [17:16] passes
+0x14     ``CLEAR0``    W1S/RO  0           Profile clear of antennas 0 to 31;
+                                           reads the pending bits
+0x18     ``CLEAR1``    W1S/RO  0           Antennas 32 to 63, as ``CLEAR0``
+0x1C     ``STATUS``    RO      0           [7:0] tile busy
+0x20     ``BLOCKS``    RO      0           Blocks accepted, wraps
+0x24     ``ERRORS``    RO      0           Flagged blocks, wraps
+0x28     ``SEGMENTS``  RO      0           Segments sent to the detector, wraps
+=======  ============  ======  ==========  ===================================
 
 Software writes ``NID0``, ``NID1`` and ``TILECFG`` and then sets
 ``CTRL.configured``. While ``configured`` is set, the tiles' ``cfg_*`` bus
@@ -400,22 +403,22 @@ of the state.
 
 The following table gives the effect of each reset alone.
 
-======================  ====================================================
-Reset                   Effect
-======================  ====================================================
-``rst_n`` alone         Clears the front end, links, stations, collector,
-                        tiles, profile valid flags, pending clears and
-                        counters. Blocks and segments in flight are lost.
-                        ``pilot_ready`` and ``det_valid`` are low. AXI4-Lite
-                        accesses complete, and reads of counters and status
-                        return their reset values.
-``s_axi_aresetn`` alone Clears the AXI4-Lite interface and the ``RW``
-                        registers, so ``configured`` clears and no new block
-                        starts. A block in progress completes. The tiles'
-                        ``cfg_*`` bus holds its last value, and pending
-                        clears stay and complete.
-Both                    Both of the above
-======================  ====================================================
+=======================  ====================================================
+Reset                    Effect
+=======================  ====================================================
+``rst_n`` alone          Clears the front end, links, stations, collector,
+                         tiles, profile valid flags, pending clears and
+                         counters. Blocks and segments in flight are lost.
+                         ``pilot_ready`` and ``det_valid`` are low. AXI4-Lite
+                         accesses complete, and reads of counters and status
+                         return their reset values.
+``s_axi_aresetn`` alone  Clears the AXI4-Lite interface and the ``RW``
+                         registers, so ``configured`` clears and no new block
+                         starts. A block in progress completes. The tiles'
+                         ``cfg_*`` bus holds its last value, and pending
+                         clears stay and complete.
+Both                     Both of the above
+=======================  ====================================================
 
 Where requests meet, the outcome is as in the following table.
 

@@ -86,10 +86,13 @@ proc place_stack {insts x orientation} {
   global core_x core_y core_height stack_gap
   set height [um [[[lindex $insts 0] getMaster] getHeight]]
   set stack_height [expr {[llength $insts] * $height + ([llength $insts] - 1) * $stack_gap}]
-  set y [round_up [expr {($core_height - $stack_height) / 2}] 0.048]
+  # The memories' pins lie 0.06 um above their origin every 0.144 um, and the
+  # M4 tracks 0.012 um above the die's origin every 0.048 um, so the stack
+  # is snapped to 0.048 um from the die's origin to put every pin on a track.
+  set y [round_up [expr {$core_y + ($core_height - $stack_height) / 2}] 0.048]
   foreach inst $insts {
     $inst setOrient $orientation
-    $inst setLocation [dbu [expr {$core_x + $x}]] [dbu [expr {$core_y + $y}]]
+    $inst setLocation [dbu [expr {$core_x + $x}]] [dbu $y]
     $inst setPlacementStatus FIRM
     set y [expr {$y + $height + $stack_gap}]
   }

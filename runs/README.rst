@@ -1,0 +1,71 @@
+======
+Runs
+======
+
+Each run that decided something has a record in this folder. The following
+table gives one row for each run: the stage it reached, worst setup slack
+and total negative slack at SS, worst hold slack over SS and FF, global
+route overflow, detailed-route violations and standard-cell area. Timing
+after routing is on extracted parasitics, and earlier timing on the stage's
+own wire estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 9 10 9 9 8 10
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - tile_memory_clocks, memories on leaf nets
+     - 4 clock tree
+     - -125.7
+     - -935
+     - 14.6
+     -
+     -
+     - 8,424
+   * - tile_memory_clocks, own buffer per memory pin
+     - 4 clock tree
+     - -125.9
+     - -945
+     - 14.7
+     -
+     -
+     - 8,307
+   * - tile_first_route, incremental repair
+     - 5 global route, stopped (GRT-0228)
+     - -144.6
+     - -13,617
+     - 8.4
+     - 0
+     -
+     -
+   * - tile_first_route, memory pins off track
+     - 5 detailed route, stopped (DRT-0255)
+     - -134.5
+     - -8,008
+     - 14.7
+     - 0
+     -
+     -
+   * - tile_first_route, memories on the track grid
+     - 6 GDS and views
+     - -1.4
+     - -1.4
+     - 4.9
+     - 0
+     - 0
+     - 7,843
+   * - chest_tile from the flow's placement
+     - 4 clock tree; route refused (FLW-0024)
+     - 9.1
+     - 0
+     - 15.0
+     -
+     -
+     - 7,789

@@ -21,6 +21,54 @@ own wire estimates.
      - Overflow
      - DRC
      - Area (um2)
+   * - chest_tile synthesis, first complete RTL, default ABC script
+     - 1 synthesis
+     - -286.8
+     -
+     -
+     -
+     -
+     -
+   * - chest_tile synthesis after the RTL timing changes (synthesis_mapping, tile_placement_timing)
+     - 1 synthesis
+     - +134.8
+     - 0
+     -
+     -
+     -
+     -
+   * - chest_tile placement before the RTL timing changes (tile_placement_timing)
+     - 3 placement
+     - -106.8
+     - -50,745
+     -
+     -
+     -
+     -
+   * - chest_tile placement, make place-tile at c152c30
+     - 3 placement
+     - +48.8
+     - 0
+     -
+     -
+     -
+     - 6,673 (synthesis)
+   * - chest_top synthesis, steps of top_synthesis_timing
+     - 1 synthesis
+     - -143.8 to +20.4
+     -
+     -
+     -
+     -
+     -
+   * - chest_top placement, make place-top at c152c30
+     - 3 placement
+     - -173.2
+     - -14,668
+     -
+     -
+     -
+     -
    * - tile_memory_clocks, memories on leaf nets
      - 4 clock tree
      - -125.7

@@ -318,6 +318,8 @@ shifts are arithmetic, and ``sat16`` limits to 16 bits.
 A flagged segment reads and writes no profile and keeps every tap, and its
 reported floor is 0. ``shift``, ``thr``, ``neighbours`` and ``passes`` are
 the tile's ``cfg_*`` values sampled when the segment's processing starts.
+With ``passes = 0`` the widening step is skipped, so the segment takes the
+same number of cycles for every value of ``neighbours``.
 
 5.4 Power Float Format
 ----------------------

@@ -24,6 +24,22 @@ SNR_CFG        = model.make_tilecfg(thr=0x40, shift=2, neighbours=1, passes=3)
 SNR_POINTS     = ((0, -5.0, 2000.0), (9, 10.0, 3000.0), (18, 30.0, 8000.0))
 SNR_BLOCKS     = 8
 
+SLOW_CFG       = model.make_tilecfg(thr=0x10, shift=9, neighbours=7, passes=1)
+SLOWEST_CFG    = model.make_tilecfg(thr=0xFF, shift=15, neighbours=0, passes=2)
+NO_PASSES_CFG  = model.make_tilecfg(thr=0x40, shift=12, neighbours=0, passes=0)
+WIDE_CFG       = model.make_tilecfg(thr=0x40, shift=12, neighbours=7, passes=0)
+
+# Even and in range, then odd or above 1,024 (flagged). Together they set
+# every bit of the Gold jump distance 1,600 + 2 first_re.
+FIRST_RES      = (2, 4, 8, 16, 32, 64, 128, 256, 512, 1024, 1022, 682, 340, 170, 86, 1018,
+                  1, 3, 1023, 1025, 1248, 1500, 2046, 2047)
+
+# One whole-tap path in each quarter of the delay axis, plus the main path.
+# A delay near 512 taps cancels in the average of an RE pair, so the last
+# two are given as negative delays.
+GRID_TAPS      = (8, 117, 245, -139, -11)
+GRID_POWERS    = (1.0, 0.5, 0.5, 0.5, 0.5)
+
 PORTS = {
     0: (0, 0),
     1: (0, 1),
@@ -65,6 +81,17 @@ class Channel:
         frequency = subcarrier * SUBCARRIER_HZ
         return sum(gain * cmath.exp(-2j * math.pi * frequency * delay)
                    for gain, delay in zip(self.gains, self.delays))
+
+
+class GridChannel(Channel):
+    """Paths on whole taps of the delay grid, with fixed relative powers."""
+
+    def __init__(self, rng, taps, powers):
+        total = sum(powers)
+        self.delays = [tap * TAP_SECONDS for tap in taps]
+        self.powers = [power / total for power in powers]
+        self.los = False
+        self.redraw(rng)
 
 
 class Layer:
@@ -383,17 +410,88 @@ def case_small():
     return model.Case(nid0, nid1, DEFAULT_CFG, beats)
 
 
+def case_first_re():
+    rng = random.Random(111)
+    nid0, nid1 = 613, 614
+    slot, symbol = 3, 5
+    beats = []
+    for index, first_re in enumerate(FIRST_RES):
+        antenna = index % 8 + 8 * (index // 8)
+        channel = Channel(rng, offset_taps=rng.uniform(-2.0, 4.0))
+        beats += single_port_block(rng, channel, antenna, 4000.0, 20.0, nid0, nid1,
+                                   slot=slot, symbol=symbol, first_re=first_re)
+    return model.Case(nid0, nid1, DEFAULT_CFG, beats)
+
+
+def settings_blocks(seed, channels, blocks, tilecfg, gap=0):
+    """Blocks of antennas 0 to 7, antenna innermost, one channel per antenna."""
+    rng = random.Random(seed)
+    nid0, nid1 = 31, 32
+    beats = []
+    for number in range(blocks):
+        for antenna in range(8):
+            channels[antenna].redraw(rng)
+            beats += single_port_block(rng, channels[antenna], antenna, 4000.0, 20.0, nid0, nid1,
+                                       slot=number, symbol=4, gap=gap)
+    return model.Case(nid0, nid1, tilecfg, beats)
+
+
+# A weak block between silent ones leaves most taps of the profile below
+# 256 units of F, so the decay in the next silent block rounds to a step of
+# zero and depends on the rounding bit of the shift.
+def case_profile_slow():
+    rng = random.Random(112)
+    nid0, nid1 = 31, 32
+    channels = [Channel(rng, offset_taps=rng.uniform(-2.0, 4.0)) for _ in range(8)]
+    beats = []
+    for number, silent in enumerate((True, False, True, False)):
+        for antenna in range(8):
+            header = model.make_header(antenna, slot=number, symbol=4)
+            if silent:
+                beats += block_beats([(0, 0)] * BLOCK_RES, header)
+            else:
+                channels[antenna].redraw(rng)
+                beats += single_port_block(rng, channels[antenna], antenna, 80.0, 0.0, nid0, nid1,
+                                           slot=number, symbol=4)
+    return model.Case(nid0, nid1, SLOW_CFG, beats)
+
+
+def case_profile_slowest():
+    rng = random.Random(114)
+    channels = [GridChannel(rng, GRID_TAPS, GRID_POWERS) for _ in range(8)]
+    return settings_blocks(115, channels, 3, SLOWEST_CFG)
+
+
+def no_passes_blocks(tilecfg):
+    rng = random.Random(116)
+    channels = [Channel(rng, offset_taps=rng.uniform(-2.0, 4.0)) for _ in range(8)]
+    return settings_blocks(117, channels, 2, tilecfg, gap=3)
+
+
+def case_no_passes():
+    return no_passes_blocks(NO_PASSES_CFG)
+
+
+def case_no_passes_wide():
+    return no_passes_blocks(WIDE_CFG)
+
+
 CASES = (
-    ("workload",     case_workload),
-    ("port_order",   case_port_order),
-    ("lone",         case_lone),
-    ("malformed",    case_malformed),
-    ("nscid",        case_nscid),
-    ("snr",          case_snr),
-    ("fullscale",    case_fullscale),
-    ("carrier_edge", case_carrier_edge),
-    ("clear",        case_clear),
-    ("small",        case_small),
+    ("workload",         case_workload),
+    ("port_order",       case_port_order),
+    ("lone",             case_lone),
+    ("malformed",        case_malformed),
+    ("nscid",            case_nscid),
+    ("snr",              case_snr),
+    ("fullscale",        case_fullscale),
+    ("carrier_edge",     case_carrier_edge),
+    ("clear",            case_clear),
+    ("small",            case_small),
+    ("first_re",         case_first_re),
+    ("profile_slow",     case_profile_slow),
+    ("profile_slowest",  case_profile_slowest),
+    ("no_passes",        case_no_passes),
+    ("no_passes_wide",   case_no_passes_wide),
 )
 
 
@@ -416,7 +514,7 @@ def check_markers(name, case):
 
 def main(arguments):
     folder = arguments[0] if arguments else CASES_DIR
-    print("%-13s %6s %6s %8s %8s %6s" % ("case", "beats", "blocks", "flagged", "segments", "lines"))
+    print("%-16s %6s %6s %8s %8s %6s" % ("case", "beats", "blocks", "flagged", "segments", "lines"))
     for name, build in CASES:
         case = build()
         check_markers(name, case)
@@ -425,7 +523,7 @@ def main(arguments):
         started = sum(beat.first for beat in case.beats)
         flagged = sum(segment.flagged for segment in segments)
         model.write_case(os.path.join(folder, name), case, lines)
-        print("%-13s %6d %6d %8d %8d %6d"
+        print("%-16s %6d %6d %8d %8d %6d"
               % (name, len(case.beats), started, flagged, len(segments), len(lines)))
     return 0
 

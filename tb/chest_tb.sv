@@ -23,6 +23,8 @@ module chest_tb;
   localparam int          RESET_CYCLES   = 16;
   localparam int          SETTLE_CYCLES  = 16;
   localparam int          QUIET_CYCLES   = 200;
+  localparam int          TAIL_BEATS_MIN = 56;
+  localparam int          TAIL_BEATS_MAX = 62;
   localparam int          SWEEP_POINTS   = 22;
   localparam int          SWEEP_STEP     = 150;
   localparam int          CLEAR_LIMIT    = 20000;
@@ -169,7 +171,7 @@ module chest_tb;
   bit          poll_enable         = 0;
   bit          clear_noise         = 0;
   bit          failed              = 0;
-  string       standard_cases [0:1];
+  string       standard_cases [0:2];
   int          standard_count      = 0;
 
   // ==========================================================================
@@ -222,6 +224,11 @@ module chest_tb;
   longint       last_progress      = 0;
   longint       rst_release_cycle  = NEVER;
   int           reset_epoch        = 0;
+  longint       first_block_cycle  = 0;
+  longint       segment_start   [0:SEGMENT_DEPTH-1];
+  longint       reference_start [0:SEGMENT_DEPTH-1];
+  int           reference_count    = 0;
+  string        reference_case     = "";
 
   // ==========================================================================
   // Monitor state
@@ -251,6 +258,11 @@ module chest_tb;
   logic [63:0]  clear_outstanding  = 0;
   int           pressure_kind      = 0;
   int           pressure_left      = 0;
+  int           tail_beat          = TAIL_BEATS_MIN;
+  int           tail_done_segment  = -1;
+  longint       tail_from          = NEVER;
+  bit           tail_pending       = 0;
+  int           tail_stalls        = 0;
 
   // register file as written
   logic [31:0]  reg_ctrl           = 0;
@@ -343,6 +355,9 @@ module chest_tb;
     if (det_mode == 1) begin
       return $urandom_range(0, 7) != 0;
     end
+    if (det_mode == 3) begin
+      return next_tail_ready();
+    end
 
     // long stalls mixed with random and open stretches
     if (pressure_left == 0) begin
@@ -356,6 +371,29 @@ module chest_tb;
       2:       return 1;
       default: return $urandom_range(0, 9) != 0;
     endcase
+  endfunction
+
+  // The detector is held off until a tile has both banks done, then takes
+  // one beat in four. Near the end of a segment whose tile holds another,
+  // it stalls until that tile has finished a third, so that drains start
+  // with the tail of the previous segment still queued in the tile.
+  function automatic logic next_tail_ready();
+    if (cycle < tail_from) begin
+      return 0;
+    end
+    if (pressure_left > 0) begin
+      pressure_left--;
+      return 0;
+    end
+    if (det_tile >= 0 && det_beat == tail_beat && tail_done_segment != segments_received
+        && in_flight(det_tile) >= 2) begin
+      tail_done_segment = segments_received;
+      tail_stalls++;
+      tail_beat         = $urandom_range(TAIL_BEATS_MIN, TAIL_BEATS_MAX);
+      pressure_left     = $urandom_range(SEGMENT_CYCLES - 400, SEGMENT_CYCLES + 300);
+      return 0;
+    end
+    return cycle % 4 == 0;
   endfunction
 
   task automatic drive_free_inputs();
@@ -434,6 +472,13 @@ module chest_tb;
       tile    = int'(pilot_user[2:0]);
       antenna = int'(pilot_user[5:0]);
       block_start_cycle[tile][tile_blocks[tile] % HISTORY_DEPTH] = edge_number;
+      if (blocks_started == 0) begin
+        first_block_cycle = edge_number;
+        if (tail_pending) begin
+          tail_from    = edge_number + 2 * SEGMENT_CYCLES;
+          tail_pending = 0;
+        end
+      end
       tile_blocks[tile]++;
       antenna_blocks[antenna]++;
       blocks_started++;
@@ -470,6 +515,7 @@ module chest_tb;
       det_segment = tile_queue[det_tile][queue_head[det_tile]];
       antenna     = int'(exp_line[det_segment * SEGMENT_BEATS][261:256]);
       antenna_leaving[antenna]++;
+      segment_start[segments_received] = edge_number - first_block_cycle;
     end
 
     want = exp_line[det_segment * SEGMENT_BEATS + det_beat][303:0];
@@ -1572,7 +1618,44 @@ module chest_tb;
       end
     join
     finish_case();
+
+    // tail stalls on three blocks in a row to one tile
+    det_mode      = 3;
+    pressure_left = 0;
+    random_gaps   = 0;
+    tail_from     = NEVER;
+    tail_pending  = 1;
+    run_standard("clear");
+    if (tail_stalls == 0) begin
+      fail("no detector stall at a segment tail");
+    end
+    $display("case clear: %0d detector stalls at segment tails", tail_stalls);
   endtask
+
+  // Segment start times, counted from the first block of the case, are
+  // kept so that a replay under other settings can be held to them.
+  function automatic void keep_timing();
+    for (int segment = 0; segment < segments_received; segment++) begin
+      reference_start[segment] = segment_start[segment];
+    end
+    reference_count = segments_received;
+    reference_case  = case_name;
+  endfunction
+
+  function automatic void compare_timing();
+    if (segments_received != reference_count) begin
+      fail($sformatf("%s sent %0d segments, %s %0d", case_name, segments_received, reference_case,
+                     reference_count));
+    end
+    for (int segment = 0; segment < segments_received; segment++) begin
+      if (segment_start[segment] != reference_start[segment]) begin
+        fail($sformatf("segment %0d of %s started %0d cycles after the first block, in %s after %0d",
+                       segment, case_name, segment_start[segment], reference_case, reference_start[segment]));
+      end
+    end
+    $display("case %s: %0d segment start times equal to those of %s", case_name, segments_received,
+             reference_case);
+  endfunction
 
   task automatic check_tags();
     for (int antenna = 0; antenna < 4; antenna++) begin
@@ -1753,8 +1836,18 @@ module chest_tb;
       "lone":         begin det_mode = 0; check_group_latency = 1; end
       "malformed":    poll_wanted = 1;
       "nscid":        poll_wanted = 1;
-      "snr":          poll_wanted = 1;
-      "edges":        begin standard_cases[0] = "fullscale"; standard_cases[1] = "carrier_edge"; standard_count = 2; end
+      "snr":          begin
+                        poll_wanted       = 1;
+                        standard_cases[1] = "profile_slow";
+                        standard_cases[2] = "profile_slowest";
+                        standard_count    = 3;
+                      end
+      "edges":        begin
+                        standard_cases[0] = "fullscale";
+                        standard_cases[1] = "carrier_edge";
+                        standard_cases[2] = "first_re";
+                        standard_count    = 3;
+                      end
       "clear":        begin poll_wanted = 1; noise_wanted = 1; end
       "backpressure", "reset_core", "reset_axi", "reset_random": standard_count = 0;
       default:        fail($sformatf("unknown test %s", test_name));
@@ -1765,6 +1858,14 @@ module chest_tb;
     end
     case (test_name)
       "workload":     report_segment_cycles();
+      "lone":         begin
+                        // With no passes every tap is kept and no widening
+                        // runs, so neighbours must not change the timing.
+                        run_standard("no_passes");
+                        keep_timing();
+                        run_standard("no_passes_wide");
+                        compare_timing();
+                      end
       "nscid":        check_tags();
       "backpressure": run_backpressure();
       "reset_core":   run_reset_core();

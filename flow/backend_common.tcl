@@ -13,9 +13,13 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # SS (0.63 V, 100 C) is signed off for setup and hold, FF (0.77 V) for hold.
 # A hardened block's own view for each corner comes in through block_libs,
 # a dictionary from corner to Liberty file.
+# The kit's FF SIMPLE libraries lack a few XOR and half-adder arcs that the
+# SS ones have (STA-1111), and the memory views serve every corner from one
+# file (STA-1140). Both warnings come once per cell and are silenced.
 proc read_corner_libs {corners {block_libs {}}} {
   global platform_dir vt_flavours macro_masters
   set lib_dir $platform_dir/lib/NLDM
+  suppress_msg 1111 1140
   define_corners {*}$corners
   foreach corner $corners {
     foreach vt $vt_flavours {

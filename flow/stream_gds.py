@@ -111,5 +111,7 @@ orphans = [cell.name for cell in output.top_cells() if cell.name != args.top]
 if orphans:
     sys.exit(f"stream_gds: cells outside {args.top}: {', '.join(orphans[:10])}")
 
-output.write(args.out)
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+output.write(args.out, save_options)
 print(f"stream_gds: {args.out} written, {output.cells()} cells")

@@ -117,3 +117,11 @@ own wire estimates.
      -
      -
      - 7,789
+   * - chest_tile, flow placement with the memories on the track grid
+     - 6 GDS and views
+     - 5.1
+     - 0
+     - 8.2
+     - 0
+     - 0
+     - 7,794

@@ -21,6 +21,8 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# Gated branches are balanced against the free ones by the tree
+# builder's own latency balancing.
 repair_clock_inverters
 set memory_clocks [disconnect_memory_clocks]
 
@@ -28,7 +30,6 @@ clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -balance_levels \
   -repair_clock_nets
 
 reconnect_memory_clocks $memory_clocks
@@ -52,19 +53,18 @@ report_corner_timing tree $report_file
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# The hold margin covers the 4 to 6 ps by which flat timing of both levels
-# reads hold inside a tile worse than the tile alone.
-set setup_margin 10
-set hold_margin  15
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 200
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
-# The kit's delay cells are barred with the other weak xp cells. Hold
-# repair gets them back, because the memories' 50 ps input hold otherwise
-# takes a chain of plain buffers at every input pin.
+# The hold margin covers the 4 to 6 ps by which flat timing of both levels
+# reads hold inside a tile worse than the tile alone. The kit's delay cells
+# are barred with the other weak xp cells, and hold repair gets them back,
+# because the memories' 50 ps input hold otherwise takes a chain of plain
+# buffers at every input pin.
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 set_dont_use $delay_cells
+
 detailed_placement
 check_placement
 

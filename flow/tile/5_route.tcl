@@ -45,7 +45,7 @@ report_corner_timing global $report_file
 # 65514 of 3300, a count gone below zero). Repair therefore works on the
 # first routes, and every net is routed again afterwards. The slew margin
 # covers the step from global routes to extracted wires.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 
 # Delay cells are freed for hold repair only, as in the clock tree stage.
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]

@@ -37,18 +37,24 @@ if {$view eq "timing"} {
 
   # write_timing_model counts the clock port's driving cell into every arc
   # (about 25 ps), which shows the top a better hold than flat timing. The
-  # SDC is read here with that one setting skipped.
+  # SDC is read here with the clock ports left out of set_driving_cell.
   rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell {args} {
-    set ports [lmap port [lindex $args end] {get_full_name $port}]
+    set clock_ports {}
     foreach clock [all_clocks] {
       foreach source [get_property $clock sources] {
-        if {[get_full_name $source] in $ports} {
-          return
-        }
+        lappend clock_ports [get_full_name $source]
       }
     }
-    sdc_set_driving_cell {*}$args
+    set kept {}
+    foreach port [lindex $args end] {
+      if {[get_full_name $port] ni $clock_ports} {
+        lappend kept $port
+      }
+    }
+    if {[llength $kept]} {
+      sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
+    }
   }
 
   set ::clock_tree_built 1

@@ -55,11 +55,14 @@ report_corner_timing tree $report_file
 # Timing repair
 # ----------------------------------------------------------------------------
 
-set setup_margin 10
-set hold_margin  15
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 200
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+# Delay cells are freed for hold repair only, as in the tile.
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+set_dont_use $delay_cells
+
 detailed_placement
 check_placement
 

@@ -42,7 +42,7 @@ set it to 0 by case analysis.
 The budgets of every port are given in the Interface Datasheet, section 2.2,
 counted from the mean arrival of ``clk`` at the block's registers. The chip
 must meet them at SS (0.63 V, 100 C) for setup and at SS and FF (0.77 V,
-0 C) for hold. ``axi_clk_en`` has a minimum of 0 ps, which holds because the
+25 C) for hold. ``axi_clk_en`` has a minimum of 0 ps, which holds because the
 block's clock gate sees the edge ahead of the mean arrival.
 
 4. Resets

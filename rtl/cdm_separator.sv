@@ -13,9 +13,8 @@ module cdm_separator (
   input  logic [2:0]   beat_tile,
   input  logic [2:0]   beat_local,
   input  logic         beat_flagged,
-  input  logic         beat_occ,
   input  logic [255:0] beat_data,
-  input  logic [15:0]  beat_bits,
+  input  logic [15:0]  beat_signs [4],
 
   output logic         estimate_valid,
   output logic         estimate_last,
@@ -70,37 +69,52 @@ module cdm_separator (
     return level_b[18:0] + carry_b + 19'(rest);
   endfunction
 
+  // Sign extension and inversion of one part. The low and high bits take
+  // their sign from separate register copies to keep the fanout low.
+  function automatic logic [18:0] flip(input logic [15:0] value, input logic low, input logic high);
+    logic [18:0] wide;
+    wide = 19'(signed'(value));
+    return {wide[18:8] ^ {11{high}}, wide[7:0] ^ {8{low}}};
+  endfunction
+
+  // Sign copies
+  logic [15:0] real_low;
+  logic [15:0] real_high;
+  logic [15:0] imag_low;
+  logic [15:0] imag_high;
+
+  assign real_low  = beat_signs[0];
+  assign real_high = beat_signs[1];
+  assign imag_low  = beat_signs[2];
+  assign imag_high = beat_signs[3];
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic [18:0] in_phase [2];
-      logic [18:0] quadrature [2];
-      logic [1:0]  flip_a;
-      logic [1:0]  flip_b;
+      logic [15:0] in_phase [2];
+      logic [15:0] quadrature [2];
+      int          a [2];
+      int          b [2];
       logic [3:0][18:0] real_part;
       logic [3:0][18:0] imag_part;
 
       for (int k = 0; k < 2; k++) begin
-        int  j;
-        logic weight;
-        j             = 2 * i + k;
-        weight        = k == 1 && beat_occ;
-        in_phase[k]   = 19'(signed'(beat_data[32 * j +: 16]));
-        quadrature[k] = 19'(signed'(beat_data[32 * j + 16 +: 16]));
-        flip_a[k]     = beat_bits[2 * j] ^ weight;
-        flip_b[k]     = beat_bits[2 * j + 1] ^ weight;
+        in_phase[k]   = beat_data[32 * (2 * i + k) +: 16];
+        quadrature[k] = beat_data[32 * (2 * i + k) + 16 +: 16];
+        a[k]          = 2 * (2 * i + k);
+        b[k]          = 2 * (2 * i + k) + 1;
       end
 
-      real_part[0] = in_phase[0]   ^ {19{flip_a[0]}};
-      real_part[1] = in_phase[1]   ^ {19{flip_a[1]}};
-      real_part[2] = quadrature[0] ^ {19{flip_b[0]}};
-      real_part[3] = quadrature[1] ^ {19{flip_b[1]}};
-      imag_part[0] = quadrature[0] ^ {19{flip_a[0]}};
-      imag_part[1] = quadrature[1] ^ {19{flip_a[1]}};
-      imag_part[2] = in_phase[0]   ^ {19{~flip_b[0]}};
-      imag_part[3] = in_phase[1]   ^ {19{~flip_b[1]}};
+      real_part[0] = flip(in_phase[0], real_low[a[0]], real_high[a[0]]);
+      real_part[1] = flip(in_phase[1], real_low[a[1]], real_high[a[1]]);
+      real_part[2] = flip(quadrature[0], real_low[b[0]], real_high[b[0]]);
+      real_part[3] = flip(quadrature[1], real_low[b[1]], real_high[b[1]]);
+      imag_part[0] = flip(quadrature[0], imag_low[a[0]], imag_high[a[0]]);
+      imag_part[1] = flip(quadrature[1], imag_low[a[1]], imag_high[a[1]]);
+      imag_part[2] = flip(in_phase[0], ~imag_low[b[0]], ~imag_high[b[0]]);
+      imag_part[3] = flip(in_phase[1], ~imag_low[b[1]], ~imag_high[b[1]]);
 
-      next_real[i] = combine(real_part, {flip_b[1], flip_b[0], flip_a[1], flip_a[0]});
-      next_imag[i] = combine(imag_part, {~flip_b[1], ~flip_b[0], flip_a[1], flip_a[0]});
+      next_real[i] = combine(real_part, {real_low[b[1]], real_low[b[0]], real_low[a[1]], real_low[a[0]]});
+      next_imag[i] = combine(imag_part, {~imag_low[b[1]], ~imag_low[b[0]], imag_low[a[1]], imag_low[a[0]]});
     end
   end
 

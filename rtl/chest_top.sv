@@ -134,9 +134,8 @@ module chest_top (
   logic [2:0]   beat_tile;
   logic [2:0]   beat_local;
   logic         beat_flagged;
-  logic         beat_occ;
   logic [255:0] beat_data;
-  logic [15:0]  beat_bits;
+  logic [15:0]  beat_signs [4];
   logic [7:0]   tag_space;
   logic         tag_reserve;
   logic [2:0]   tag_reserve_tile;
@@ -163,9 +162,8 @@ module chest_top (
     .beat_tile        (beat_tile),
     .beat_local       (beat_local),
     .beat_flagged     (beat_flagged),
-    .beat_occ         (beat_occ),
     .beat_data        (beat_data),
-    .beat_bits        (beat_bits),
+    .beat_signs       (beat_signs),
     .tag_space        (tag_space),
     .tag_reserve      (tag_reserve),
     .tag_reserve_tile (tag_reserve_tile),
@@ -191,9 +189,8 @@ module chest_top (
     .beat_tile        (beat_tile),
     .beat_local       (beat_local),
     .beat_flagged     (beat_flagged),
-    .beat_occ         (beat_occ),
     .beat_data        (beat_data),
-    .beat_bits        (beat_bits),
+    .beat_signs       (beat_signs),
     .estimate_valid   (estimate_valid),
     .estimate_last    (estimate_last),
     .estimate_tile    (estimate_tile),

@@ -278,10 +278,25 @@ module control_registers (
   // Read channel
   // ==========================================================================
 
+  // The read address is registered before it is decoded, because the input
+  // delay leaves too little of the axi_clk period for the decode. Every read
+  // therefore takes one more cycle.
+  logic       read_take;
+  logic       read_pending;
+  logic [5:0] read_address;
+
+  assign read_take = s_axi_arvalid && s_axi_arready;
+
+  always_ff @(posedge axi_clk) begin
+    if (read_take) begin
+      read_address <= s_axi_araddr[7:2];
+    end
+  end
+
   logic [31:0] read_value;
 
   always_comb begin
-    case (s_axi_araddr[7:2])
+    case (read_address)
       ADDR_ID:       read_value = ID_VALUE;
       ADDR_CTRL:     read_value = {31'd0, configured};
       ADDR_NID0:     read_value = {16'd0, nid0};
@@ -297,16 +312,15 @@ module control_registers (
     endcase
   end
 
-  logic read_take;
-  assign read_take = s_axi_arvalid && s_axi_arready;
-
   always_ff @(posedge axi_clk) begin
     if (!s_axi_aresetn) begin
       s_axi_arready <= 1'b0;
+      read_pending  <= 1'b0;
       s_axi_rvalid  <= 1'b0;
     end else begin
-      s_axi_arready <= !(read_take || (s_axi_rvalid && !s_axi_rready));
-      if (read_take) begin
+      s_axi_arready <= !(read_take || read_pending || (s_axi_rvalid && !s_axi_rready));
+      read_pending  <= read_take;
+      if (read_pending) begin
         s_axi_rvalid <= 1'b1;
       end else if (s_axi_rready) begin
         s_axi_rvalid <= 1'b0;
@@ -315,7 +329,7 @@ module control_registers (
   end
 
   always_ff @(posedge axi_clk) begin
-    if (read_take) begin
+    if (read_pending) begin
       s_axi_rdata <= read_value;
     end
   end

@@ -13,7 +13,7 @@ module gold_sequence (
 
   input  logic        step,
   output logic        loaded,
-  output logic [15:0] bits
+  output logic [15:0] signs [4]
 );
 
   // ==========================================================================
@@ -29,10 +29,14 @@ module gold_sequence (
   // The sequence step of 16 bits a beat is the 2^4 jump
   localparam logic [3:0] BEAT_POWER    = 4'd4;
 
+  // Sequence bits of the odd RE of each OCC pair
+  localparam logic [15:0] OCC_BITS     = 16'hCCCC;
+
   logic [3:0]  phase;
   logic [4:0]  slot;
   logic [3:0]  symbol;
   logic        group_high;
+  logic        occ;
   logic        scrambling;
   logic [15:0] identity;
   logic [12:0] distance;
@@ -80,6 +84,7 @@ module gold_sequence (
       slot       <= header[14:10];
       symbol     <= header[18:15];
       group_high <= header[7];
+      occ        <= header[8];
       scrambling <= header_scrambling;
       identity   <= header_scrambling ? nid1 : nid0;
       distance   <= 13'd1600 + {1'b0, header[29:19], 1'b0};
@@ -125,13 +130,28 @@ module gold_sequence (
     end
   end
 
-  // The sequence bits are registered with the state, because they feed
-  // the descrambler adders directly.
+  // The OCC weight is folded into the sequence bits, and four copies are
+  // kept (low and high half of the real and imaginary sums). One shared
+  // register drove about 40 XOR inputs a bit through a buffer tree. The keep
+  // attribute stops synthesis from merging the copies.
+  logic [15:0] signs_next;
+
+  assign signs_next = x1_next[15:0] ^ x2_next[15:0] ^ ({16{occ}} & OCC_BITS);
+
   always_ff @(posedge clk) begin
     if (x_load) begin
-      x1   <= x1_next;
-      x2   <= x2_next;
-      bits <= x1_next[15:0] ^ x2_next[15:0];
+      x1 <= x1_next;
+      x2 <= x2_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (x_load) begin
+      signs[0] <= signs_next;
+      signs[1] <= signs_next;
+      signs[2] <= signs_next;
+      signs[3] <= signs_next;
     end
   end
 

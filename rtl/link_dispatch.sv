@@ -51,6 +51,16 @@ module link_dispatch (
   logic spare_take;
   assign spare_take = enqueue && !(head_load && !spare_valid);
 
+  logic [7:0] valid_next;
+
+  always_comb begin
+    if (spare_valid) begin
+      valid_next = 8'd1 << spare_tile;
+    end else begin
+      valid_next = enqueue ? 8'd1 << estimate_tile : 8'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       advance     <= 1'b0;
@@ -61,11 +71,7 @@ module link_dispatch (
       advance <= advance_next;
       if (head_load) begin
         head_valid <= spare_valid || enqueue;
-        if (spare_valid) begin
-          link_valid <= 8'd1 << spare_tile;
-        end else begin
-          link_valid <= enqueue ? 8'd1 << estimate_tile : 8'd0;
-        end
+        link_valid <= valid_next;
       end
       if (spare_take) begin
         spare_valid <= 1'b1;
@@ -98,15 +104,37 @@ module link_dispatch (
   // Data
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      if (spare_valid) begin
-        link_data <= spare_data;
-        link_user <= spare_user;
-      end else begin
-        link_data <= estimate_data;
-        link_user <= estimate_user;
+  // Each 16-bit slice of the head and the user field has its own copy of
+  // the valid vector to decide its load, because one head load enable drove
+  // all 132 data flops. The keep attribute stops synthesis from merging the
+  // copies.
+  logic [8:0][7:0] slice_valid;
+  logic [8:0]      slice_load;
+
+  for (genvar slice = 0; slice < 9; slice++) begin : g_slice
+    assign slice_load[slice] = !head_valid || |(slice_valid[slice] & link_ready);
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slice_valid[slice] <= 8'd0;
+      end else if (head_load) begin
+        slice_valid[slice] <= valid_next;
       end
+    end
+  end
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_data
+    always_ff @(posedge clk) begin
+      if (slice_load[slice]) begin
+        link_data[16 * slice +: 16] <= spare_valid ? spare_data[16 * slice +: 16] : estimate_data[16 * slice +: 16];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slice_load[8]) begin
+      link_user <= spare_valid ? spare_user : estimate_user;
     end
     if (spare_take) begin
       spare_data <= estimate_data;

@@ -26,9 +26,8 @@ module pilot_ingress (
   output logic [2:0]   beat_tile,
   output logic [2:0]   beat_local,
   output logic         beat_flagged,
-  output logic         beat_occ,
   output logic [255:0] beat_data,
-  output logic [15:0]  beat_bits,
+  output logic [15:0]  beat_signs [4],
 
   input  logic [7:0]   tag_space,
   output logic         tag_reserve,
@@ -72,7 +71,7 @@ module pilot_ingress (
 
   logic         gold_start;
   logic         gold_loaded;
-  logic [15:0]  gold_bits;
+  logic [15:0]  gold_signs [4];
 
   // ==========================================================================
   // Port events
@@ -157,7 +156,7 @@ module pilot_ingress (
     .nid1   (nid1),
     .step   (s1_move),
     .loaded (gold_loaded),
-    .bits   (gold_bits)
+    .signs  (gold_signs)
   );
 
   // ==========================================================================
@@ -253,15 +252,25 @@ module pilot_ingress (
   assign beat_tile    = beat_header[2:0];
   assign beat_local   = beat_header[5:3];
   assign beat_data    = s1_data;
-  assign beat_bits    = gold_bits;
+  assign beat_signs   = gold_signs;
 
-  // The OCC bit skips the header select to shorten the descrambler path.
-  // Padding beats leave the separator as zeros, so their OCC is never used.
-  assign beat_occ = block_header[8];
+  // The tag is written a cycle after the last beat, because its enable and
+  // value otherwise run from the padding count into every entry of the tag
+  // store. The segment needs its tag thousands of cycles later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_write <= 1'b0;
+    end else begin
+      tag_write <= beat_valid && beat_last;
+    end
+  end
 
-  assign tag_write      = beat_valid && beat_last;
-  assign tag_write_tile = beat_tile;
-  assign tag_value      = {beat_flagged, beat_header};
+  always_ff @(posedge clk) begin
+    if (beat_valid && beat_last) begin
+      tag_write_tile <= beat_tile;
+      tag_value      <= {beat_flagged, beat_header};
+    end
+  end
 
   // ==========================================================================
   // Ready

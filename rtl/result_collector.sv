@@ -113,28 +113,51 @@ module result_collector (
   // ==========================================================================
 
   logic       active;
-  logic [2:0] owner;
+  logic [7:0] grant;
   logic [6:0] beat_count;
-  logic       owner_valid;
   logic       take;
-  logic       take_odd;
   logic       pick_valid;
-  logic [2:0] pick;
+  logic [7:0] pick_grant;
 
-  assign owner_valid = link_valid[owner];
-  assign take        = active && link_ready[owner] && owner_valid;
-  assign take_odd    = take && beat_count[0];
+  // The ready register is one-hot on the granted tile and low when idle
+  assign take = |(link_ready & link_valid);
 
-  // Round robin, starting after the last granted tile
+  // Round robin, starting after the last granted tile. The tiles ahead of
+  // each tile are registered from the grant a cycle late, so the late link
+  // valids pass through two gate levels only. The grant changes only at a
+  // segment start, at least 128 cycles before the next pick.
+  logic [7:0] ahead [8];
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 8; t++) begin
+      ahead[t] <= 8'd0;
+      for (int last = 0; last < 8; last++) begin
+        for (int step = 1; step < 8; step++) begin
+          if (grant[last] && (last + step) % 8 != t
+              && step < (t - last + 7) % 8 + 1) begin
+            ahead[t][(last + step) % 8] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  assign pick_valid = |link_valid;
+
   always_comb begin
-    pick_valid = 1'b0;
-    pick       = owner;
-    for (int step = 8; step >= 1; step--) begin
-      logic [2:0] candidate;
-      candidate = owner + 3'(step);
-      if (link_valid[candidate]) begin
-        pick_valid = 1'b1;
-        pick       = candidate;
+    for (int t = 0; t < 8; t++) begin
+      pick_grant[t] = link_valid[t] && !(|(link_valid & ahead[t]));
+    end
+  end
+
+  // Tile of the current segment, from the registered grant
+  logic [2:0] granted_tile;
+
+  always_comb begin
+    granted_tile = 3'd0;
+    for (int t = 0; t < 8; t++) begin
+      if (grant[t]) begin
+        granted_tile = 3'(t);
       end
     end
   end
@@ -164,13 +187,32 @@ module result_collector (
     end
   end
 
+  // The link data is selected by one-hot copies of the grant, one for each
+  // 16-bit slice and one for the floor, and loaded every cycle. It is used
+  // only in the cycle after a take.
+  logic [71:0]  slice_grant;
+  logic [127:0] granted_data;
+  logic [15:0]  granted_floor;
+
+  always_comb begin
+    granted_data  = 128'd0;
+    granted_floor = 16'd0;
+    for (int t = 0; t < 8; t++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        granted_data[16 * slice +: 16] = granted_data[16 * slice +: 16]
+                                         | (link_data[t][16 * slice +: 16] & {16{slice_grant[8 * slice + t]}});
+      end
+      granted_floor = granted_floor | (link_floor[t] & {16{slice_grant[64 + t]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
+    input_data  <= granted_data;
+    input_floor <= granted_floor;
     if (take) begin
-      input_odd   <= beat_count[0];
-      input_last  <= beat_count == 7'd127;
-      input_tile  <= owner;
-      input_data  <= link_data[owner];
-      input_floor <= link_floor[owner];
+      input_odd  <= beat_count[0];
+      input_last <= beat_count == 7'd127;
+      input_tile <= granted_tile;
     end
     if (input_valid && !input_odd) begin
       low_half <= input_data;
@@ -259,42 +301,51 @@ module result_collector (
   // An odd link beat completes a detector beat two cycles after it is taken,
   // so it is granted only when the skid buffer keeps a slot for it after
   // every entry already on its way.
-  logic [2:0] committed;
-  logic       odd_allowed;
-  logic       active_next;
-  logic [2:0] owner_next;
-  logic [6:0] count_next;
+  logic [1:0] committed;
+  logic       ready_taken;
+  logic       ready_waiting;
+  logic       ready_next;
+  logic       segment_end;
 
-  assign committed   = 3'(det_valid) + 3'(spare_valid) + 3'(enqueue) + 3'(take_odd);
-  assign odd_allowed = committed <= 3'd1;
+  // The ready is worked out for both outcomes of the current beat, so the
+  // late link valid only selects between them.
+  assign committed     = 2'(det_valid) + 2'(spare_valid) + 2'(enqueue);
+  assign ready_taken   = beat_count != 7'd127 && (beat_count[0] || committed <= 2'd1);
+  assign ready_waiting = !beat_count[0] || committed <= 2'd1;
+  assign ready_next    = take ? ready_taken : ready_waiting;
+  assign segment_end   = take && beat_count == 7'd127;
 
-  always_comb begin
-    active_next = active;
-    owner_next  = owner;
-    count_next  = beat_count;
-    if (active) begin
-      if (take) begin
-        count_next  = beat_count + 7'd1;
-        active_next = beat_count != 7'd127;
-      end
-    end else if (pick_valid) begin
-      active_next = 1'b1;
-      owner_next  = pick;
-      count_next  = 7'd0;
-    end
-  end
-
+  // An idle collector takes the picked tile at once. Its one-hot grant goes
+  // straight to the ready and the data select copies, with no binary step.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active     <= 1'b0;
-      owner      <= 3'd7;
+      grant      <= 8'h80;
       beat_count <= 7'd0;
       link_ready <= 8'd0;
+    end else if (active) begin
+      active     <= !segment_end;
+      beat_count <= beat_count + 7'(take);
+      link_ready <= ready_next ? grant : 8'd0;
     end else begin
-      active     <= active_next;
-      owner      <= owner_next;
-      beat_count <= count_next;
-      link_ready <= (active_next && (!count_next[0] || odd_allowed)) ? 8'd1 << owner_next : 8'd0;
+      active     <= pick_valid;
+      beat_count <= 7'd0;
+      link_ready <= pick_grant;
+      if (pick_valid) begin
+        grant <= pick_grant;
+      end
+    end
+  end
+
+  // Grant copies for the data select. They follow the pick while idle and
+  // hold during a segment. The keep attribute stops synthesis from merging
+  // them.
+  for (genvar copy = 0; copy < 9; copy++) begin : g_slice
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!active) begin
+        slice_grant[8 * copy +: 8] <= pick_grant;
+      end
     end
   end
 

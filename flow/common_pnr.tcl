@@ -100,7 +100,7 @@ proc insert_scan_flops {} {
       }
     }
     set tie [odb::dbInst_create $block $tie_low ${name}_scan_tie]
-    set tie_net [odb::dbNet_create $block ${name}_scan_tie]
+    set tie_net [odb::dbNet_create $block ${name}_scan_low]
     [$tie findITerm L] connect $tie_net
     [$flop findITerm SI] connect $tie_net
     [$flop findITerm SE] connect $tie_net

@@ -27,6 +27,13 @@ set start [clock seconds]
 set_repair_dont_use
 
 global_placement -timing_driven -density 0.72 -pad_left 1 -pad_right 1
+
+# Port buffers. buffer_ports passes over test_mode, which case analysis
+# holds in this mode, so that port gets its buffer by name.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net test_mode \
+  -buffer_name test_mode_buffer -net_name test_mode_buffered
+
 estimate_parasitics -placement
 repair_design
 

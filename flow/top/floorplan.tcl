@@ -27,7 +27,9 @@ set row_channel  4.32
 set die_margin   1.08
 
 set core_width  [expr {2 * $tile_width + $spine_width}]
-set core_height [round_up [expr {4 * $tile_height + 3 * $row_channel}] 0.54]
+# Each row is snapped up to 0.192 um from the die's origin below, which can
+# add up to that much per row.
+set core_height [round_up [expr {4 * $tile_height + 3 * $row_channel + 4 * 0.192}] 0.54]
 set die_width   [expr {$core_width + 2 * $die_margin}]
 set die_height  [expr {$core_height + 2 * $die_margin}]
 
@@ -61,7 +63,9 @@ for {set tile 0} {$tile < 8} {incr tile} {
     utl::error FLW 20 "Instance u_tile_$tile not found."
   }
   set row [expr {$tile / 2}]
-  set y [expr {$core_y + $row * ($tile_height + $row_channel)}]
+  # The tile's M4 and M6 pins lie on its own tracks, which meet the top's
+  # only where the tile's origin is a multiple of 0.192 um.
+  set y [round_up [expr {$core_y + $row * ($tile_height + $row_channel)}] 0.192]
   if {$tile % 2 == 0} {
     $inst setOrient R0
     $inst setLocation [dbu $core_x] [dbu $y]

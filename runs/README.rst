@@ -69,6 +69,22 @@ own wire estimates.
      -
      -
      -
+   * - chest_tile placement with port buffers, make place-tile at dfed42b
+     - 3 placement
+     - +23.0
+     - 0
+     -
+     -
+     -
+     -
+   * - chest_top placement after top_placement_timing, make place-top at dfed42b
+     - 3 placement
+     - -24.9
+     - -78.5
+     -
+     -
+     -
+     -
    * - tile_memory_clocks, memories on leaf nets
      - 4 clock tree
      - -125.7

@@ -22,7 +22,8 @@ run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps | placed tile +48.8 ps, TNS 0 | `make place-tile`, build/chest_tile/3_place.timing.rpt |
+| Core clock, setup at SS, tile | 941 ps | placed +23.0 ps, TNS 0 | `make place-tile` at dfed42b |
+| Core clock, setup at SS, top | 941 ps | placed -24.9 ps, TNS -78.5 ps, 8 endpoints in the descrambler | `make place-top` at dfed42b |
 | Segment time | 3,300 cycles | 3,004 cycles | testbench `+test=workload`, `FIGURE segment_cycles` |
 | Pilot port to farthest tile's input register | 6 cycles | 6 (tiles 4 to 7), 5 (tiles 0 to 3) | `make latency` |
 | Tile output register to detector port | 5 cycles | 5 (tiles 4 to 7), 4 (tiles 0 to 3) | `make latency` |
@@ -32,7 +33,7 @@ run that gave it.
 | Channels between stacked tiles | at most 10 um | 4.32 um | `make floorplan-top` |
 | SLVT share | at most 25% | 0% tile, 0% top | `make slvt-tile slvt-top` |
 | Tile cells (planned 26,000, corrected to 52,000) | 78,000 (1.5 x locked 52,000) | 51,648 | `make synth-tile` |
-| Top cells (planned 12,000, corrected to 33,000) | 36,000 (1.5 x locked 24,000) | 32,687 | `make synth-top` |
+| Top cells (planned 12,000, corrected to 33,000) | 36,000 (1.5 x locked 24,000) | 31,672 | `make synth-top` at a20a3a2 |
 | RTL line and branch coverage | 90% | 99.7%, 99.5% | `signoff run ... --only coverage` |
 | Mutants caught, all modules / control | 85% / 70% | 76.7% / 90% | `signoff run ... --only mutants` |
 | No unknown control output after reset | none | none in 4,090 cycles | `make xcheck` |

@@ -576,12 +576,17 @@ The following table gives the figures measured by sign-off on the testbench.
 =========================================  ============  ==========
 Measure                                    Measured      Bar
 =========================================  ============  ==========
-Line coverage                              99.7%
-Branch coverage                            99.5%
-Mutants caught, all modules                23 of 30      26 of 30
-Mutants caught, control logic              18 of 20
+Line coverage                              99.7%         90%
+Branch coverage                            99.5%         90%
+Mutants caught, all modules                26 of 30      26 of 30
+Mutants caught, control logic              20 of 20      14 of 20
 =========================================  ============  ==========
 
-The mutant count misses its bar, and directed cases for the survivors are
-being added. The runs that cover each design review finding and their
+Four mutants survive. The saturation constant of the last inverse pass's
+half difference is never reached, because that pass's inputs are sums that
+the window keeps below full scale. An inverted bit of the transmitter's
+queue count only slows a drain. A lost reset of the mask write enable adds
+one row write in the first reset cycle, which every later segment
+overwrites. A clock gate's test pin held high leaves the function unchanged.
+The runs that cover each design review finding and their
 results are listed in the Design Review Record.

@@ -34,8 +34,8 @@ run that gave it.
 | SLVT share | at most 25% | 0% tile, 0% top | `make slvt-tile slvt-top` |
 | Tile cells (planned 26,000, corrected to 52,000) | 78,000 (1.5 x locked 52,000) | 51,648 | `make synth-tile` |
 | Top cells (planned 12,000, corrected to 33,000) | 36,000 (1.5 x locked 24,000) | 31,672 | `make synth-top` at a20a3a2 |
-| RTL line and branch coverage | 90% | 99.7%, 99.5% | `signoff run ... --only coverage` |
-| Mutants caught, all modules / control | 85% / 70% | 76.7% / 90% | `signoff run ... --only mutants` |
+| RTL line and branch coverage | 90% | 99.7%, 99.5% | `signoff run signoff/chest_top.toml --only coverage` at a20a3a2 |
+| Mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 100% | `signoff run signoff/chest_top.toml --only mutants` at a20a3a2 |
 | No unknown control output after reset | none | none in 4,090 cycles | `make xcheck` |
 | Static IR drop (tile 1%, top 2%) | 3% per rail | not run | |
 | Flat timing in eight contexts | met | not run | |

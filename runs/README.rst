@@ -85,6 +85,14 @@ own wire estimates.
      -
      -
      -
+   * - chest_tile routed, make finish-tile at dfed42b (tile_routed_signoff)
+     - 6 GDS, sign-off layout, decks and timing pass
+     - +15.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 7,831
    * - tile_memory_clocks, memories on leaf nets
      - 4 clock tree
      - -125.7

@@ -12,8 +12,9 @@ delay power profile and up to three threshold passes. Each tile holds four
 ![Placed tile](runs/chest_tile_place.png)
 
 The design is not signed off. The tile and the top are placed on their
-designed floorplans, and the tile has been routed to GDS in the back-end
-work. The items still open are listed in `signoff/pending` and below.
+designed floorplans. The tile is routed to GDS, and sign-off's layout, deck
+and timing checks pass on it; its logic checks and the whole top are still
+to be run. The items still open are listed in `signoff/pending` and below.
 
 ## Targets
 
@@ -37,7 +38,9 @@ run that gave it.
 | RTL line and branch coverage | 90% | 99.7%, 99.5% | `signoff run signoff/chest_top.toml --only coverage` at a20a3a2 |
 | Mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 100% | `signoff run signoff/chest_top.toml --only mutants` at a20a3a2 |
 | No unknown control output after reset | none | none in 4,090 cycles | `make xcheck` |
-| Static IR drop (tile 1%, top 2%) | 3% per rail | not run | |
+| Static IR drop, tile share | 1% | 0.94% (estimate, typical-only memory power) | `signoff run signoff/chest_tile.toml --only layout,decks,timing` at dfed42b |
+| Static IR drop, top share | 2% | not run | |
+| Routed tile, setup at SS / hold at FF | 0 ps | +15.8 ps / +5.0 ps, 0 router violations | `make finish-tile` and sign-off at dfed42b |
 | Flat timing in eight contexts | met | not run | |
 | Sign-off at both levels | SIGNOFF PASS | not run on a final layout | |
 

@@ -548,17 +548,19 @@ unless stated otherwise.
 Database                           Setup        Hold at FF  Parasitics
 =================================  ===========  ==========  ======================
 Tile, synthesized                  +134.8 ps                None, ideal clocks
-Tile, placed                       +31.1 ps                 Placement estimate
-Tile, routed (earlier netlist)     -1.4 ps      +4.8 ps     Sign-off's extraction
-Top, synthesized, tiles as boxes   +20.4 ps                 None, ideal clocks
+Tile, placed                       +23.0 ps                 Placement estimate
+Tile, routed                       +15.8 ps     +5.0 ps     Sign-off's extraction
+Top, synthesized, tiles as boxes   +73.6 ps                 None, ideal clocks
+Top, placed                        -24.9 ps                 Placement estimate
 =================================  ===========  ==========  ======================
 
 The placed tile has no failing endpoint after the RTL changes recorded in
-the run record Tile Placement Timing at SS. The routed tile was built from
-the netlist before those changes, as recorded in the run record Tile First
-Route. The top's figure follows the changes recorded in the run record Top
-Synthesis Timing at SS. Flat timing across both levels has not been run, so
-the port budgets of section 5 are still the initial ones.
+the run record Tile Placement Timing at SS, and the routed tile passes
+sign-off's layout, deck and timing checks (run record Routed Tile and Its
+Sign-off). The top's placement misses by 24.9 ps on eight endpoints of the
+descrambler's sums (run record Top Placement Timing). Flat timing across
+both levels has not been run, so the port budgets of section 5 are still
+the initial ones.
 
 11. Verification
 ================

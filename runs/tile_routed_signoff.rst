@@ -49,3 +49,23 @@ Gate-level simulation, equivalence with the synthesised netlist and the
 RTL, structure and crossings were not part of this run. The hold margin at
 FF leaves about 5 ps, which is the allowance that flat timing across both
 levels will need.
+
+4. Logic Checks
+===============
+
+A second run, ``--only gatesim,size,equiv,rtl,structure,crossings`` on the
+same layout, took 4 minutes on 8 threads. Gate-level simulation passed
+every bench run on the synthesised and the final netlist from random starts
+and from all ones, and size, equivalence with the synthesised netlist and
+crossings passed. Structure failed only on the scan ports, because the
+chains are not stitched yet. The comparison with the RTL reported:
+
+::
+
+   fail registers: 983 of 7560 registers' next states differ from the RTL
+   fail macros: 265 of 884 macro inputs differ from the RTL
+   note: 215 registers of the RTL have no partner
+
+Since every simulation of the netlists matches the model, registers that
+synthesis merged or renamed are the suspected cause. They are not yet
+identified, and the item stays open.

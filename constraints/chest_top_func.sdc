@@ -63,3 +63,7 @@ set_output_delay {*}$outside -min 0   [get_ports scan_out[*]]
 # The test controller holds test_mode low in functional operation. It only
 # opens the clock gates, so it is not timed against their enables here.
 set_case_analysis 0 [get_ports test_mode]
+
+# scan_en is held low in functional operation, so the scan multiplexers
+# pass D. The shift mode times the chains.
+set_case_analysis 0 [get_ports scan_en]

@@ -186,10 +186,9 @@ at SS and FF (0.77 V, 25 C).
 3.2 Modes
 ---------
 
-The func mode holds ``test_mode`` and ``scan_en`` at 0, and ``test_mode``
-is set to 0 by case analysis in its constraints because it only opens the
-clock gates. The shift mode holds both at 1 and carries ``scan_clk`` on port
-``clk``. ``test_mode`` drives the
+The func mode holds ``test_mode`` and ``scan_en`` at 0 by case analysis in
+its constraints. The shift mode holds both at 1 and carries ``scan_clk`` on
+port ``clk``. ``test_mode`` drives the
 test enable of every clock gate, so in the shift mode every flop, those
 behind ``axi_clk`` included, shifts on ``scan_clk``.
 
@@ -497,15 +496,28 @@ from those of the other. That is about 240 sites for each supply, at about
 8. Scan
 =======
 
-Every flop is replaced by a scan flop after synthesis. Each tile has four
-chains, balanced in length. Top chain ``i`` enters at ``scan_in[i]``, runs
-through the four chains of tile ``i`` in order and then through one eighth of
-the top's flops, and leaves at ``scan_out[i]``. A low-transparent lockup
-latch (``DLLx1_ASAP7_75t_R``) ends every tile chain ahead of its
-``scan_out`` pin, because the chain then leaves the tile's clock tree. The
-top places one wherever a chain passes between the ``clk`` and ``axi_clk``
-trees. Clock gates use ``ICGx1_ASAP7_75t_R`` behind ``clock_gate`` with
+Every flop is replaced by a scan flop (``SDFHx1``) at the floorplan stage,
+and the chains are stitched by location after global placement. The scan
+flop has only an inverted output, so every chain inverts at each flop.
+
+Each tile has four chains of equal length (1,919 or 1,920 flops). The flops
+are dealt to the chains in four bands of equal count from south to north,
+the band nearest each chain's pins going to that chain, and each band is
+walked from the pin edge in columns 2.16 um wide. Top chain ``i`` enters at
+``scan_in[i]``, runs through the four chains of tile ``i`` in order, and
+then through a lockup latch into a band of the spine's ``clk`` flops, a
+second lockup latch and one eighth of the ``axi_clk`` flops, to
+``scan_out[i]``. The lockup latches (``DLLx1_ASAP7_75t_L``, open while the
+clock is low) stand where the chain leaves the tile's clock tree for the
+spine's, and where it passes from the free branch of the spine's tree to the
+gated one. Clock gates use ``ICGx1_ASAP7_75t_R`` behind ``clock_gate`` with
 ``test_mode`` on the test enable.
+
+The flow times the chains with the functional paths, so that hold repair
+covers both modes at once. It therefore frees ``scan_en`` from the func
+mode's case analysis and leaves out its setup paths to the flops, because
+``scan_en`` changes only between shift and capture at the 125 MHz test
+clock. Sign-off times the chains in the shift mode alone.
 
 9. Sizes
 ========

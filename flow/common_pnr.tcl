@@ -110,6 +110,216 @@ proc insert_scan_flops {} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Columns of the given width are walked in turn, upward and downward
+# alternately, starting from the east when from_east is set.
+proc snake_order {insts column_width from_east} {
+  set column_dbu [dbu $column_width]
+  set keyed {}
+  foreach inst $insts {
+    lassign [inst_centre $inst] x y
+    set column [expr {$x / $column_dbu}]
+    if {$from_east} {
+      set column [expr {-$column}]
+    }
+    lappend keyed [list $column $y $inst]
+  }
+  set ordered {}
+  set previous {}
+  set run {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    set column [lindex $item 0]
+    if {$column ne $previous && $run ne {}} {
+      lappend ordered $run
+      set run {}
+    }
+    set previous $column
+    lappend run [lindex $item 2]
+  }
+  if {$run ne {}} {
+    lappend ordered $run
+  }
+  set result {}
+  set upward 1
+  foreach run $ordered {
+    if {!$upward} {
+      set run [lreverse $run]
+    }
+    lappend result {*}$run
+    set upward [expr {!$upward}]
+  }
+  return $result
+}
+
+# Splits a list into count runs of nearly equal length.
+proc equal_runs {items count} {
+  set runs {}
+  set total [llength $items]
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * $total / $count}]
+    set last  [expr {($index + 1) * $total / $count - 1}]
+    lappend runs [lrange $items $first $last]
+  }
+  return $runs
+}
+
+proc by_height {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lappend keyed [list [lindex [inst_centre $inst] 1] $inst]
+  }
+  return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan port $name not found"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc connect_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_$pin]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Takes away the tie cell that held SI and SE low since the flops were
+# swapped, and puts SE on the scan enable.
+proc release_scan_ties {flops scan_enable} {
+  set block [ord::get_db_block]
+  foreach flop $flops {
+    set tie_net [[$flop findITerm SI] getNet]
+    if {$tie_net ne "NULL"} {
+      foreach iterm [$tie_net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match TIELO* [[$inst getMaster] getName]]} {
+          odb::dbInst_destroy $inst
+        }
+      }
+    }
+    [$flop findITerm SI] disconnect
+    connect_pin $flop SE $scan_enable
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 0} {
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
+
+# Links a list of elements from a source net, each taking SI (flops) or D
+# (lockup latches) from the one before, and returns the last output net.
+proc link_chain {source elements} {
+  set net $source
+  foreach inst $elements {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      connect_pin $inst SI $net
+      set net [output_net $inst QN]
+    } else {
+      connect_pin $inst D $net
+      set net [output_net $inst Q]
+    }
+  }
+  return $net
+}
+
+proc drive_port {name net} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {[$bterm getNet] ne "NULL"} {
+    $bterm disconnect
+  }
+  $bterm connect $net
+}
+
+# Tie cells left without a load by the stitching are taken away with
+# their nets.
+proc remove_idle_ties {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        odb::dbInst_destroy $inst
+        incr removed
+      } elseif {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      }
+      break
+    }
+  }
+  puts "Scan chains  $removed idle tie cells removed"
+}
+
+# A lockup latch is open while its clock is low, so the next element sees
+# the new bit half a cycle late. It stands at the given instance pin.
+proc lockup_latch {name clock_net near_inst near_pin} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] $name]
+  connect_pin $latch CLK $clock_net
+  set box [[$near_inst findITerm $near_pin] getBBox]
+  $latch setLocation [$box xMin] [$box yMin]
+  $latch setPlacementStatus PLACED
+  return $latch
+}
+
+proc write_chains {file chains} {
+  set channel [open $file w]
+  set index 0
+  foreach chain $chains {
+    puts $channel "chain $index [llength $chain]"
+    foreach inst $chain {
+      puts $channel "  [$inst getName]"
+    }
+    incr index
+  }
+  close $channel
+}
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 
@@ -129,6 +339,16 @@ proc read_constraints {sdc_file} {
   if {[llength $misses] > 0} {
     utl::error FLW 3 "$sdc_file has [llength $misses] constraint(s) that match nothing."
   }
+}
+
+# The flow times the scan chains with the functional paths, so that hold
+# repair covers both modes at once. scan_en is therefore freed from the
+# functional mode's case analysis, and its setup paths to the flops are
+# left out, because it changes only between shift and capture at the
+# 125 MHz test clock.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 proc check_constrained {} {

@@ -71,6 +71,118 @@ proc pin_rank {name} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chain tracing
+# ----------------------------------------------------------------------------
+
+# Chain elements reached from a net through buffers and inverters: SI of a
+# scan flop, D of a lockup latch, a tile's scan input or a scan output port.
+proc chain_elements {net} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[$net getName] in $seen} {
+      continue
+    }
+    lappend seen [$net getName]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        lappend found [list latch $inst]
+      } elseif {$master eq "chest_tile" && [string match scan_in* $pin]} {
+        lappend found [list tile $inst $pin]
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Follows chain k from scan_in[k] to scan_out[k] and returns the flops and
+# the tile segments on it, or an error naming where it breaks.
+proc trace_chain {block index} {
+  set net [[$block findBTerm scan_in\[$index\]] getNet]
+  set flops {}
+  set segments {}
+  for {set step 0} {$step < 100000} {incr step} {
+    if {$net eq "NULL"} {
+      error "chain $index breaks after [llength $flops] flops at an open output"
+    }
+    set next [chain_elements $net]
+    if {[llength $next] != 1} {
+      error "chain $index reaches [llength $next] elements from [$net getName]"
+    }
+    lassign [lindex $next 0] kind element pin
+    switch $kind {
+      port {
+        if {$element ne "scan_out\[$index\]"} {
+          error "chain $index ends at $element"
+        }
+        return [list $flops $segments]
+      }
+      flop {
+        lappend flops $element
+        set net [[$element findITerm QN] getNet]
+      }
+      latch {
+        set net [[$element findITerm Q] getNet]
+      }
+      tile {
+        lappend segments "[$element getName]/$pin"
+        set net [[$element findITerm [string map {scan_in scan_out} $pin]] getNet]
+      }
+    }
+  }
+  error "chain $index does not end"
+}
+
+# Every scan flop must sit on exactly one chain.
+proc check_chains {block count level} {
+  set total 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr total
+    }
+  }
+  set lengths {}
+  set on_chains {}
+  set all_segments {}
+  for {set index 0} {$index < $count} {incr index} {
+    if {[catch {trace_chain $block $index} traced]} {
+      result 0 ${level}_scan_chains $traced
+      return
+    }
+    lassign $traced flops segments
+    lappend lengths [llength $flops]
+    lappend on_chains {*}[lmap flop $flops {$flop getName}]
+    lappend all_segments $segments
+  }
+  set unique [llength [lsort -unique $on_chains]]
+  result [expr {$unique == $total && [llength $on_chains] == $total}] ${level}_scan_chains \
+    "$count chains of [join $lengths {, }] flops, $unique of $total scan flops on them"
+  return $all_segments
+}
+
+# ----------------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------------
 
@@ -266,11 +378,7 @@ proc check_tile {block netlist} {
   }
   result [expr {[llength $plain] == 0 && $scan > 0}] scan_flops \
     "$scan scan flops, [llength $plain] plain flops [lrange $plain 0 2]"
-  if {$tied == $scan} {
-    puts [format "NOTE  %-24s %s" scan_chains "not stitched yet, every SI is tied off"]
-  } else {
-    puts [format "NOTE  %-24s %s" scan_chains "[expr {$scan - $tied}] flops on chains, $tied with SI tied off"]
-  }
+  check_chains $block 4 tile
 
   # Routing layers and supply pins
   set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
@@ -393,11 +501,23 @@ proc check_top {block} {
 
   set plain 0
   foreach inst [$block getInsts] {
-    if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]] && ![string match scan_lockup_* [$inst getName]]} {
       incr plain
     }
   }
   result [expr {$plain == 0}] top_scan_flops "$plain plain flops at the top"
+
+  # Each chain passes the four chains of its own tile in order.
+  set segments [check_chains $block 8 top]
+  set strays 0
+  for {set index 0} {$index < [llength $segments]} {incr index} {
+    set expected [lmap segment {0 1 2 3} {string cat u_tile_$index/scan_in\[$segment\]}]
+    if {[lindex $segments $index] ne $expected} {
+      incr strays
+    }
+  }
+  result [expr {[llength $segments] == 8 && $strays == 0}] top_tile_segments \
+    "$strays chains that miss their tile's four chains in order"
 }
 
 # ----------------------------------------------------------------------------

@@ -85,3 +85,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are put in after synthesis, and the RTL ties scan_out low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches, open while the clock is low, where each chain leaves its tile for the spine's tree and where it passes from the free branch to the gated one"

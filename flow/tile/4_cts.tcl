@@ -13,6 +13,7 @@ read_db $build_dir/3_place.odb
 
 set sdc_file $::env(TILE_SDC)
 read_constraints $sdc_file
+free_scan_enable
 set_wire_estimates
 set_repair_dont_use
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -43,6 +44,7 @@ detailed_placement
 # mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 read_constraints $sdc_file
+free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -55,14 +57,15 @@ report_corner_timing tree $report_file
 
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 200
 
-# The hold margin covers the 4 to 6 ps by which flat timing of both levels
-# reads hold inside a tile worse than the tile alone. The kit's delay cells
-# are barred with the other weak xp cells, and hold repair gets them back,
+# The first routed tile kept 5 ps of hold at FF from a 15 ps margin here,
+# and flat timing of both levels reads hold inside a tile 4 to 6 ps worse
+# than the tile alone, so the margin is 25 ps. The kit's delay cells are
+# barred with the other weak xp cells, and hold repair gets them back,
 # because the memories' 50 ps input hold otherwise takes a chain of plain
 # buffers at every input pin.
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+repair_timing -hold -hold_margin 25 -max_buffer_percent 20
 set_dont_use $delay_cells
 
 detailed_placement

@@ -13,6 +13,7 @@ read_db $build_dir/4_cts.odb
 
 set ::clock_tree_built 1
 read_constraints $::env(TILE_SDC)
+free_scan_enable
 set_propagated_clock [all_clocks]
 set_wire_estimates
 set_repair_dont_use
@@ -51,7 +52,7 @@ repair_design -slew_margin 20 -cap_margin 20
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 100
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+repair_timing -hold -hold_margin 25 -max_buffer_percent 10
 set_dont_use $delay_cells
 detailed_placement
 

@@ -59,6 +59,7 @@ if {$view eq "timing"} {
 
   set ::clock_tree_built 1
   read_constraints $::env(TILE_SDC)
+  free_scan_enable
   set_propagated_clock [all_clocks]
   read_spef $views_dir/chest_tile_$role.spef
   report_corner_timing $role $views_dir/chest_tile_$role.rpt

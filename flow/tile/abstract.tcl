@@ -28,6 +28,7 @@ if {$view eq "lef"} {
 set corner [dict get {slow SS fast FF} $view]
 read_kit_libs $corner
 read_constraints $::env(TILE_SDC)
+free_scan_enable
 source $platform_dir/setRC.tcl
 
 # The placed tile has no clock tree, and its clock gates drive thousands of

@@ -9,27 +9,39 @@ set tile_views  $::env(TILE_BUILD)/views
 set report_file $build_dir/4_cts.rpt
 file delete $report_file
 
-read_corner_libs {SS FF} [dict create \
-  SS $tile_views/chest_tile_slow.lib \
-  FF $tile_views/chest_tile_fast.lib]
+# The tree is built and balanced with the slow corner alone. With both
+# corners loaded, axi_clk took the slow corner's latency up to its clock
+# gate at the fast corner as well, which showed 380 ps of hold misses at FF
+# that a session with FF alone does not have. Hold at FF is repaired in
+# the next stage, in a session of its own.
+read_corner_libs {SS} [dict create SS $tile_views/chest_tile_slow.lib]
 read_db $build_dir/3_place.odb
 
 set sdc_file $::env(TOP_SDC)
 read_constraints $sdc_file
+free_scan_enable
 set_wire_estimates
 set_repair_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ----------------------------------------------------------------------------
-# Clock tree
+# Register tree
 # ----------------------------------------------------------------------------
 
-# The tiles' clock pins are macro sinks. With their views' insertion delay
-# (237 to 266 ps at SS) the latency balancer put 23 delay buffers ahead of
-# the tiles and the AXI clock gate, 565 ps in all, which clocked the tiles'
-# pins 540 ps after the top's registers. Without it the pins are balanced
-# with the top's registers, so the tiles' own registers follow them by
-# their internal latency.
+# The tiles' clock pins are taken off before the register tree is built,
+# because the tree builder would balance them with the registers and so
+# clock the tiles' own registers late by the tiles' insertion delay.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set tile_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "chest_tile"} {
+    set iterm [$inst findITerm clk]
+    $iterm disconnect
+    lappend tile_pins $iterm
+  }
+}
+
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
@@ -37,14 +49,228 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets \
   -no_insertion_delay
+
+# ----------------------------------------------------------------------------
+# Tile clock trunk
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_constraints $sdc_file
+free_scan_enable
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean of the early and late arrival of a pin's rising clock edge at one
+# corner, in ps
+proc clock_pin_arrival {pin_name corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [split [$path tag]] 1] eq $corner} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {[llength $times] == 0} {
+    utl::error FLW 31 "No clock arrival at $pin_name for corner $corner."
+  }
+  return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
+
+proc spine_register_arrival {} {
+  set times {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      lappend times [clock_pin_arrival [get_full_name $pin] SS]
+    }
+  }
+  return [mean $times]
+}
+
+proc row_arrival {pins} {
+  return [mean [lmap iterm $pins {clock_pin_arrival [[$iterm getInst] getName]/clk SS}]]
+}
+
+# The tile's insertion delay at SS is the middle of the clock tree path
+# arcs of its slow view.
+proc tile_insertion_delay {liberty} {
+  set text [read [set channel [open $liberty]]]
+  close $channel
+  set delays {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string cat {timing_type : } $type {;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 32 "No $type arc in $liberty."
+    }
+    lappend delays $value
+  }
+  return [mean $delays]
+}
+
+# The tiles get a trunk of their own from the clock port, so that each
+# tile's pin is clocked ahead of the spine's registers by the tile's own
+# insertion delay. The tiles and the spine then share one mean arrival,
+# which the port budgets of both levels assume. The trunk climbs the
+# spine's centre line with a repeater every 80 um, and a row buffer beside
+# each pair of tiles drives both clock pins. The far row is about 500 ps
+# from the port at SS, more than the register tree's own latency, so the
+# register tree is delayed at its root to match.
+proc clock_buffer {name cell x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+set register_root ""
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set register_root [$iterm getInst]
+  }
+}
+
+set die [$block getDieArea]
+set spine_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set rows [dict create]
+foreach iterm $tile_pins {
+  lassign [$iterm getAvgXY] found x y
+  dict lappend rows [expr {round($y / 1000.0) * 1000}] $iterm
+}
+
+set port_box [[$block findBTerm clk] getBBox]
+set node_y [$port_box yMax]
+set trunk_root [clock_buffer tile_clock_root BUFx12_ASAP7_75t_L [$port_box xMin] $node_y $clock_net]
+set net [[$trunk_root findITerm Y] getNet]
+set repeaters 0
+set row_buffers {}
+foreach row_y [lsort -integer [dict keys $rows]] {
+  while {$row_y - $node_y > [dbu 80]} {
+    incr node_y [dbu 80]
+    set repeater [clock_buffer tile_clock_trunk_$repeaters BUFx12_ASAP7_75t_L $spine_x $node_y $net]
+    set net [[$repeater findITerm Y] getNet]
+    incr repeaters
+  }
+  set row_buffer [clock_buffer tile_clock_row_[llength $row_buffers] BUFx12_ASAP7_75t_L $spine_x $row_y $net]
+  foreach iterm [dict get $rows $row_y] {
+    $iterm connect [[$row_buffer findITerm Y] getNet]
+  }
+  lappend row_buffers [list $row_buffer [dict get $rows $row_y]]
+}
+puts "Tile clock trunk: $repeaters repeaters, [llength $row_buffers] row buffers"
 detailed_placement
+estimate_parasitics -placement
+
+# Delay buffers go in ahead of a root until the later side is within
+# about half a buffer.
+proc pad_root {root name_prefix arrival_command target {pin A}} {
+  set box [$root getBBox]
+  set count 0
+  while {$target - [eval $arrival_command] > 12.0 && $count < 60} {
+    insert_buffer \
+      -buffer_cell BUFx4_ASAP7_75t_L \
+      -load_pins [list [$root getName]/$pin] \
+      -location [list [um [$box xMin]] [um [$box yMin]]] \
+      -buffer_name ${name_prefix}_${count}_ \
+      -net_name ${name_prefix}_${count}_
+    incr count
+    estimate_parasitics -placement
+  }
+  return $count
+}
+
+set latest [tcl::mathfunc::max {*}[lmap row $row_buffers {row_arrival [lindex $row 1]}]]
+foreach row $row_buffers {
+  lassign $row row_buffer pins
+  set added [pad_root $row_buffer [$row_buffer getName]_delay [list row_arrival $pins] $latest]
+  puts [format "Tile clock %-18s %2d delay buffers, pins %6.1f ps" [$row_buffer getName] $added [row_arrival $pins]]
+}
+
+set insertion [tile_insertion_delay $tile_views/chest_tile_slow.lib]
+proc tile_register_arrival {} {
+  global row_buffers insertion
+  set pins [concat {*}[lmap row $row_buffers {lindex $row 1}]]
+  return [expr {[row_arrival $pins] + $insertion}]
+}
+set spine [spine_register_arrival]
+set tiles [tile_register_arrival]
+if {$tiles > $spine} {
+  set added [pad_root $register_root register_clock_delay spine_register_arrival $tiles]
+} else {
+  set added [pad_root $trunk_root tile_clock_delay tile_register_arrival $spine]
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "Clock balance: %d delay buffers, spine registers %.1f ps, tile registers %.1f ps (insertion %.1f ps)" \
+  $added [spine_register_arrival] [tile_register_arrival] $insertion]
+
+# ----------------------------------------------------------------------------
+# Gated branch
+# ----------------------------------------------------------------------------
+
+# The tree builder hangs the AXI clock gate on a leaf, so the axi_clk
+# registers came 150 ps after the clk registers at SS in a trial. The
+# gate's clock pin is moved up the tree until the branch is early, and
+# delay buffers then bring it back to the clk registers' mean arrival.
+proc axi_register_arrival {} {
+  set times {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock axi_clk] -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      lappend times [clock_pin_arrival [get_full_name $pin] SS]
+    }
+  }
+  return [mean $times]
+}
+
+set clock_gate [$block findInst u_clock_divider.u_clock_gate.u_icg]
+set gate_pin   [$clock_gate findITerm CLK]
+set gap        [expr {[axi_register_arrival] - [spine_register_arrival]}]
+set gate_arrival [clock_pin_arrival [$clock_gate getName]/CLK SS]
+set net [$gate_pin getNet]
+set steps 0
+while {$gap > 12.0} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  set driver_inst [$driver getInst]
+  set net [[$driver_inst findITerm A] getNet]
+  incr steps
+  if {$gate_arrival - [clock_pin_arrival [$driver_inst getName]/A SS] >= $gap} {
+    break
+  }
+}
+if {$steps > 0} {
+  $gate_pin disconnect
+  $gate_pin connect $net
+  estimate_parasitics -placement
+}
+set added [pad_root $clock_gate axi_clock_delay axi_register_arrival [spine_register_arrival] CLK]
+detailed_placement
+estimate_parasitics -placement
+puts [format "Gated branch: moved up %d levels to %s, %d delay buffers, axi_clk registers %.1f ps, clk registers %.1f ps" \
+  $steps [$net getName] $added [axi_register_arrival] [spine_register_arrival]]
 
 # ----------------------------------------------------------------------------
 # Port budgets on the built tree
 # ----------------------------------------------------------------------------
 
-set ::clock_tree_built 1
+# The SDC is read again so that the port delays follow the balanced tree.
 read_constraints $sdc_file
+free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -60,7 +286,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 200
 # Delay cells are freed for hold repair only, as in the tile.
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+repair_timing -hold -hold_margin 25 -max_buffer_percent 20
 set_dont_use $delay_cells
 
 detailed_placement

@@ -9,13 +9,15 @@ set tile_views  $::env(TILE_BUILD)/views
 set report_file $build_dir/5_route.rpt
 file delete $report_file
 
-read_corner_libs {SS FF} [dict create \
-  SS $tile_views/chest_tile_slow.lib \
-  FF $tile_views/chest_tile_fast.lib]
-read_db $build_dir/4_cts.odb
+# Repair here sees the slow corner alone, as in the clock tree stage. Hold
+# at FF was repaired with a margin in the stage before, and what routing
+# takes from it is repaired on the routed database.
+read_corner_libs {SS} [dict create SS $tile_views/chest_tile_slow.lib]
+read_db $build_dir/4_hold.odb
 
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
+free_scan_enable
 set_propagated_clock [all_clocks]
 set_wire_estimates
 set_repair_dont_use
@@ -54,7 +56,7 @@ repair_design -slew_margin 20 -cap_margin 20
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 100
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+repair_timing -hold -hold_margin 25 -max_buffer_percent 10
 set_dont_use $delay_cells
 detailed_placement
 

@@ -14,6 +14,9 @@ read_kit_libs SS $::env(TILE_VIEWS)/chest_tile_slow.lib
 # ----------------------------------------------------------------------------
 
 read_constraints $::env(TOP_SDC)
+free_scan_enable
+
+free_scan_enable
 source $platform_dir/setRC.tcl
 check_constrained
 check_macros
@@ -31,6 +34,68 @@ set_repair_dont_use
 global_placement -skip_io -density 0.60
 source [file dirname [info script]]/ports.tcl
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Chain i runs from scan_in[i] through the four chains of tile i, then
+# through a lockup latch into a band of the spine's clk flops, and through
+# a second lockup latch into a share of the axi_clk flops, to scan_out[i].
+# The lockup latches stand where the tile's tree and the spine's tree, and
+# the free and the gated branch, meet. The bands run from south to north
+# and go to the tiles in the same order.
+set block      [ord::get_db_block]
+set clock_net  [port_net clk]
+set flops      [scan_flops]
+release_scan_ties $flops [port_net scan_en]
+
+set core_flops {}
+set axi_flops  {}
+foreach flop $flops {
+  if {[[$flop findITerm CLK] getNet] eq $clock_net} {
+    lappend core_flops $flop
+  } else {
+    lappend axi_flops $flop
+  }
+}
+
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "chest_tile"} {
+    lappend tiles $inst
+  }
+}
+set tiles [by_height $tiles]
+set core_bands [equal_runs [by_height $core_flops] [llength $tiles]]
+set axi_shares [equal_runs [snake_order $axi_flops 2.16 0] [llength $tiles]]
+
+set chains {}
+foreach tile $tiles core_band $core_bands axi_share $axi_shares {
+  regexp {(\d+)$} [$tile getName] -> index
+  set net [port_net scan_in\[$index\]]
+  for {set segment 0} {$segment < 4} {incr segment} {
+    connect_pin $tile scan_in\[$segment\] $net
+    set net [output_net $tile scan_out\[$segment\]]
+  }
+  set tile_lockup [lockup_latch scan_lockup_tile_$index $clock_net $tile scan_out\[3\]]
+  set core_chain  [snake_order $core_band 2.16 0]
+  set net [link_chain $net [concat [list $tile_lockup] $core_chain]]
+  set axi_lockup  [lockup_latch scan_lockup_axi_$index $clock_net [lindex $core_chain end] QN]
+  set net [link_chain $net [concat [list $axi_lockup] $axi_share]]
+  drive_port scan_out\[$index\] $net
+  lappend chains [concat $core_chain $axi_share]
+}
+remove_idle_ties
+write_chains $build_dir/3_place.scan_chains $chains
+puts "Scan chains  [join [lmap chain $chains {llength $chain}] { }] spine flops, 4 tile chains each"
+# Port buffers give hold repair a cell to grow behind each port. buffer_ports
+# passes over test_mode, which case analysis holds in this mode, so that
+# port gets its buffer by name.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net test_mode \
+  -buffer_name test_mode_buffer -net_name test_mode_buffered
+
 estimate_parasitics -placement
 repair_design
 

@@ -25,6 +25,14 @@ foreach module $::env(BLACKBOXES) {
 read_slang {*}$slang_args {*}$::env(FILES)
 hierarchy -check -top $top
 
+# Register arrays are mapped to flops before synth, whose memory passes drop
+# constant bits and join words and so give flops the names of other RTL bits.
+# Reads past the end of a short array become x, as synth would make them.
+yosys proc
+memory_collect
+memory_map
+opt_expr -undriven
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------

@@ -58,6 +58,7 @@ module fft_butterfly (
     operand_sum       <= inverse;
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (power_pass) begin
       rounding <= 34'd0;

@@ -343,12 +343,23 @@ proc read_constraints {sdc_file} {
 
 # The flow times the scan chains with the functional paths, so that hold
 # repair covers both modes at once. scan_en is therefore freed from the
-# functional mode's case analysis, and its setup paths to the flops are
-# left out, because it changes only between shift and capture at the
-# 125 MHz test clock.
+# functional mode's case analysis. Setup is left out on every path that
+# only shifts (into scan inputs, lockup latches and the tiles' scan pins,
+# and out to the scan outputs) and on scan_en, because they run at the
+# 125 MHz test clock, at which the shift mode times them. At the functional
+# clock the top's scan wires of up to 600 um missed setup by 230 ps and
+# took repair's effort from the functional paths.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+  set_false_path -setup -to [get_ports scan_out[*]]
+  set scan_pins [get_pins -quiet -hierarchical */SI]
+  foreach pattern {scan_lockup_*/D u_tile_*/scan_in[*]} {
+    set scan_pins [concat $scan_pins [get_pins -quiet $pattern]]
+  }
+  if {[llength $scan_pins]} {
+    set_false_path -setup -to $scan_pins
+  }
 }
 
 proc check_constrained {} {

@@ -9,11 +9,10 @@ set tile_views  $::env(TILE_BUILD)/views
 set report_file $build_dir/4_cts.rpt
 file delete $report_file
 
-# The tree is built and balanced with the slow corner alone. With both
-# corners loaded, axi_clk took the slow corner's latency up to its clock
-# gate at the fast corner as well, which showed 380 ps of hold misses at FF
-# that a session with FF alone does not have. Hold at FF is repaired in
-# the next stage, in a session of its own.
+# The tree is built and balanced with the slow corner alone, because with
+# both corners loaded axi_clk takes the slow corner's latency up to its
+# clock gate at FF as well, and the arrivals that the balancing reads would
+# mix the corners. Hold at FF is repaired in the next stage.
 read_corner_libs {SS} [dict create SS $tile_views/chest_tile_slow.lib]
 read_db $build_dir/3_place.odb
 

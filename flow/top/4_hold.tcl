@@ -9,7 +9,11 @@ set tile_views  $::env(TILE_BUILD)/views
 set report_file $build_dir/4_hold.rpt
 file delete $report_file
 
-# FF is loaded alone, so that axi_clk carries its own corner's latency.
+# FF is loaded alone. With both corners in one session, axi_clk took its
+# early and late latency up to the clock gate from either corner, which
+# showed phantom misses at both corners (SS setup -89.7 ps and hold
+# -279.3 ps where a session with SS alone read +1.8 and -24.6 ps), and
+# repair then added 4,500 cells for them.
 read_corner_libs {FF} [dict create FF $tile_views/chest_tile_fast.lib]
 read_db $build_dir/4_cts.odb
 
@@ -27,10 +31,11 @@ report_corner_timing before $report_file
 # Hold repair
 # ----------------------------------------------------------------------------
 
-set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 25 -max_buffer_percent 20
-set_dont_use $delay_cells
+# Only buffers are used, because the kit's delay cells slow down about
+# 2.6 times from FF to SS. A first run with them put four 100 ps delay
+# cells on det_ready's path and missed setup at SS by 475 ps. Setup at SS
+# is repaired again at global route.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -allow_setup_violations
 
 detailed_placement
 check_placement

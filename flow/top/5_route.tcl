@@ -9,9 +9,9 @@ set tile_views  $::env(TILE_BUILD)/views
 set report_file $build_dir/5_route.rpt
 file delete $report_file
 
-# Repair here sees the slow corner alone, as in the clock tree stage. Hold
-# at FF was repaired with a margin in the stage before, and what routing
-# takes from it is repaired on the routed database.
+# Repair here sees the slow corner alone, as in the clock tree stage, and
+# keeps the hold buffers that the stage before put in for FF. What routing
+# takes from hold at FF is repaired on the routed database.
 read_corner_libs {SS} [dict create SS $tile_views/chest_tile_slow.lib]
 read_db $build_dir/4_hold.odb
 
@@ -54,7 +54,7 @@ repair_design -slew_margin 20 -cap_margin 20
 
 # Delay cells are freed for hold repair only, as in the clock tree stage.
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 100
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 100 -skip_buffer_removal
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 25 -max_buffer_percent 10
 set_dont_use $delay_cells

@@ -96,8 +96,12 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net test_mode \
   -buffer_name test_mode_buffer -net_name test_mode_buffered
 
+# The spine carries wires of up to 600 um to the far tiles, and some of
+# them drive a tile pin that has no slew limit in the tile's view, so
+# repair_design left them unbuffered (a scan input reached a far tile with
+# a 2.9 ns slew). Wires longer than 150 um are split.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 150
 
 detailed_placement
 check_placement -verbose

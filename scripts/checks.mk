@@ -77,3 +77,184 @@ slvt-top:
 	tclsh scripts/check_slvt.tcl $(SLVT_TOP_NETLIST) >$(CHECKS_DIR)/slvt_top.log 2>&1 \
 	  || { cat $(CHECKS_DIR)/slvt_top.log; exit 1; }
 	cat $(CHECKS_DIR)/slvt_top.log
+
+# ----------------------------------------------------------------------------
+# IR drop shares
+# ----------------------------------------------------------------------------
+
+IR_TILE_REPORT ?= build/signoff/chest_tile/report.json
+IR_TOP_REPORT  ?= build/signoff/chest_top/report.json
+IR_CASE        := tests/cases/ir_report
+IR_BAD_DIR     ?= $(CHECKS_DIR)/ir
+
+.PHONY: ir-shares ir-refuses-bad
+
+ir-shares:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_ir.py $(IR_TILE_REPORT) $(IR_TOP_REPORT) >$(CHECKS_DIR)/ir_shares.log 2>&1 \
+	  || { cat $(CHECKS_DIR)/ir_shares.log; exit 1; }
+	cat $(CHECKS_DIR)/ir_shares.log
+
+# Each bad copy must be refused for its own reason, so every log is searched
+# for the expected problem as well.
+ir-refuses-bad:
+	mkdir -p $(IR_BAD_DIR)
+	python3 scripts/check_ir.py $(IR_CASE)/tile.json $(IR_CASE)/top.json >$(IR_BAD_DIR)/good.log
+
+	sed '/"drop\/VSS"/d' $(IR_CASE)/tile.json >$(IR_BAD_DIR)/tile_no_vss.json
+	! python3 scripts/check_ir.py $(IR_BAD_DIR)/tile_no_vss.json $(IR_CASE)/top.json >$(IR_BAD_DIR)/tile_no_vss.log
+	grep -q '^tile: no drop figure for VSS' $(IR_BAD_DIR)/tile_no_vss.log
+
+	sed 's/"1.8 % (at most 2), 12.6 mV/"2.2 % (at most 2), 15.4 mV/' $(IR_CASE)/top.json >$(IR_BAD_DIR)/top_over.json
+	! python3 scripts/check_ir.py $(IR_CASE)/tile.json $(IR_BAD_DIR)/top_over.json >$(IR_BAD_DIR)/top_over.log
+	grep -q '^top: VDD drops 2.200%, over its share' $(IR_BAD_DIR)/top_over.log
+
+	sed 's/"ir":/"ir_removed":/' $(IR_CASE)/top.json >$(IR_BAD_DIR)/top_no_ir.json
+	! python3 scripts/check_ir.py $(IR_CASE)/tile.json $(IR_BAD_DIR)/top_no_ir.json >$(IR_BAD_DIR)/top_no_ir.log
+	grep -q '^top: .* has no ir section' $(IR_BAD_DIR)/top_no_ir.log
+
+	sed 's/"0.9 % (at most 1)/"0.9 percent/' $(IR_CASE)/tile.json >$(IR_BAD_DIR)/tile_garbled.json
+	! python3 scripts/check_ir.py $(IR_BAD_DIR)/tile_garbled.json $(IR_CASE)/top.json >$(IR_BAD_DIR)/tile_garbled.log
+	grep -q '^tile: cannot parse drop/VDD' $(IR_BAD_DIR)/tile_garbled.log
+
+	! python3 scripts/check_ir.py $(IR_CASE)/tile.json >$(IR_BAD_DIR)/top_missing.log
+	grep -q '^top: no report given' $(IR_BAD_DIR)/top_missing.log
+	grep -q '^tile   VDD .* pass' $(IR_BAD_DIR)/top_missing.log
+
+	! python3 scripts/check_ir.py $(IR_CASE)/tile.json $(IR_BAD_DIR)/absent.json >$(IR_BAD_DIR)/top_absent.log
+	grep -q '^top: report .* is missing' $(IR_BAD_DIR)/top_absent.log
+	@echo "IR REFUSES BAD PASS"
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+FLAT_DIR          ?= build/flat
+FLAT_TILE_NETLIST ?= build/chest_tile/6_final.v
+FLAT_TILE_SPEF    ?= build/chest_tile/5_route.spef
+FLAT_TOP_NETLIST  ?= build/chest_top/6_final.v
+FLAT_TOP_SPEF     ?= build/chest_top/5_route.spef
+FLAT_DEVELOPMENT  ?= 0
+FLAT_RUNS         := $(foreach corner,SS FF,$(foreach mode,func shift,$(FLAT_DIR)/$(corner)_$(mode)))
+
+.PHONY: flat-timing flat-timing-func flat-timing-shift
+
+# A flat session holds about 8 GB, so the two corners of a mode run in turn
+# and make -j2 runs the two modes side by side. Each run records its exit
+# status, and the summary judges them all.
+flat-timing-func flat-timing-shift: flat-timing-%:
+	mkdir -p $(FLAT_DIR)
+	for corner in SS FF; do \
+	  run=$(FLAT_DIR)/$${corner}_$*; \
+	  rm -f $$run.rpt $$run.status; \
+	  status=0; \
+	  FLAT_CORNER=$$corner FLAT_MODE=$* FLAT_REPORT=$$run.rpt \
+	  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) \
+	    timeout 7200 sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
+	    >$$run.log 2>&1 || status=$$?; \
+	  echo $$status >$$run.status; \
+	  echo "$$corner $*: exit $$status, $$(tail -n 1 $$run.rpt 2>/dev/null)"; \
+	done
+
+flat-timing: flat-timing-func flat-timing-shift
+	failed=0; \
+	{ \
+	  echo "Flat timing of chest_top and its eight tiles, worst slack in ps"; \
+	  echo; \
+	  printf '%-14s %s\n' "tile netlist" $(FLAT_TILE_NETLIST) "tile SPEF" $(FLAT_TILE_SPEF) \
+	    "top netlist" $(FLAT_TOP_NETLIST) "top SPEF" $(FLAT_TOP_SPEF); \
+	  echo; \
+	  cat $(addsuffix .rpt,$(FLAT_RUNS)) 2>/dev/null | awk '$$1 == "wns" { \
+	      if (!($$2 in known)) { known[$$2] = 1; contexts[++count] = $$2 } \
+	      slack[$$2, $$3 " " $$4 " setup"] = $$6; \
+	      slack[$$2, $$3 " " $$4 " hold"] = $$8; \
+	    } \
+	    END { \
+	      split("SS func setup|SS func hold|SS shift setup|SS shift hold|FF func hold|FF shift hold", columns, "|"); \
+	      printf "%-10s", "context"; \
+	      for (c = 1; c <= 6; c++) printf " %15s", columns[c]; \
+	      print ""; \
+	      for (i = 1; i <= count; i++) { \
+	        printf "%-10s", contexts[i]; \
+	        for (c = 1; c <= 6; c++) { \
+	          value = slack[contexts[i], columns[c]]; \
+	          if (value == "") { value = "missing"; bad = 1 } \
+	          else if (value != "-" && value + 0 < 0) bad = 1; \
+	          printf " %15s", value; \
+	        } \
+	        print ""; \
+	      } \
+	      exit bad || count == 0 \
+	    }' || failed=1; \
+	  echo; \
+	  for run in $(FLAT_RUNS); do \
+	    status=$$(cat $$run.status 2>/dev/null || echo none); \
+	    verdict=$$(tail -n 1 $$run.rpt 2>/dev/null); \
+	    case "$$verdict" in "FLAT TIMING "*) ;; *) verdict="stopped, see $$run.log";; esac; \
+	    [ "$$status" = 0 ] && [ "$$verdict" = "FLAT TIMING PASS" ] || failed=1; \
+	    printf '%-10s exit %-4s %s\n' $$(basename $$run) "$$status" "$$verdict"; \
+	  done; \
+	  echo; \
+	  if [ $$failed = 0 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL"; fi; \
+	} >$(FLAT_DIR)/flat_timing.rpt; \
+	cat $(FLAT_DIR)/flat_timing.rpt; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+SCAN_LEVEL        ?= tile
+SCAN_TILE_NETLIST ?= build/chest_tile/6_final.v
+SCAN_TOP_NETLIST  ?= build/chest_top/6_final.v
+SCAN_DIR          ?= build/scansim/$(SCAN_LEVEL)
+SCAN_ARGS         ?=
+
+ifeq ($(SCAN_LEVEL),tile)
+SCAN_MODULE       := chest_tile
+SCAN_NETLISTS      = $(SCAN_TILE_NETLIST)
+SCAN_DEFINES      :=
+else ifeq ($(SCAN_LEVEL),top)
+SCAN_MODULE       := chest_top
+SCAN_NETLISTS      = $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)
+SCAN_DEFINES      := -DSCAN_TOP
+endif
+
+.PHONY: scan-shift
+
+# Only the first of Verilator's DFG passes runs, because with all of them the
+# top took 34 minutes to convert instead of 3. That pass also reports nets
+# with two drivers, which fail the test because a two-state simulation
+# quietly picks one of them.
+scan-shift:
+	@test -n "$(SCAN_MODULE)" || { echo "SCAN FAIL: SCAN_LEVEL must be tile or top, not '$(SCAN_LEVEL)'"; exit 1; }
+	rm -rf $(SCAN_DIR)/obj
+	rm -f $(addprefix $(SCAN_DIR)/,cells.ys cells.v cells.log physical.v scan_flops build.log scan.log)
+	mkdir -p $(SCAN_DIR)
+	tclsh tests/scan/scan_netlist.tcl -top $(SCAN_MODULE) -out $(SCAN_DIR) \
+	  -liberty "$(TT_LIBS) $(SLVT_TT_LIBS)" $(SCAN_NETLISTS)
+	yosys -q -l $(SCAN_DIR)/cells.log -s $(SCAN_DIR)/cells.ys >/dev/null 2>&1 \
+	  || { tail -n 5 $(SCAN_DIR)/cells.log; echo "SCAN FAIL: cell models not written"; exit 1; }
+	status=0; \
+	timeout 3600 verilator --binary --timing -j 4 --threads 1 --timescale 1ns/1ps \
+	  -fno-dfg-post-inline -fno-dfg-scoped -Wno-fatal -Wno-lint -Wno-style $(SCAN_DEFINES) \
+	  --top-module scan_shift_tb -Mdir $(SCAN_DIR)/obj -o scan_shift_tb \
+	  $(SCAN_DIR)/cells.v $(SCAN_DIR)/physical.v $(CHECKS_MODELS) $(SCAN_NETLISTS) \
+	  tests/scan/scan_shift_tb.sv >$(SCAN_DIR)/build.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ]; then \
+	  grep -m 20 '%Error' $(SCAN_DIR)/build.log; \
+	  echo "SCAN FAIL: verilator did not build ($$status)"; \
+	  exit 1; \
+	fi
+	grep -A 3 '^%Warning-MULTIDRIVEN' $(SCAN_DIR)/build.log | head -n 20 || true
+	status=0; \
+	timeout 1200 $(SCAN_DIR)/obj/scan_shift_tb +scan_flops=$$(cat $(SCAN_DIR)/scan_flops) \
+	  +multiple_drivers=$$(grep -c '^%Warning-MULTIDRIVEN' $(SCAN_DIR)/build.log) $(SCAN_ARGS) \
+	  >$(SCAN_DIR)/scan.log 2>&1 || status=$$?; \
+	sed -n '/^chains /,/^SCAN /p' $(SCAN_DIR)/scan.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' $(SCAN_DIR)/scan.log; then \
+	  grep -q '^SCAN FAIL' $(SCAN_DIR)/scan.log || echo "SCAN FAIL: simulation stopped ($$status)"; \
+	  exit 1; \
+	fi

@@ -8,6 +8,55 @@ set build_dir $::env(TOP_BUILD)
 read_db $build_dir/5_route.odb
 
 # ----------------------------------------------------------------------------
+# Old scan output drivers
+# ----------------------------------------------------------------------------
+
+# Stitching moves each scan output port onto its chain's last net. The tie
+# cell and buffer that drove the port before keep a net of the port's name
+# without a load, which the netlist would write out as a second driver of
+# the port, so they are taken away with their wires.
+proc unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set removed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![string match scan_out* [$net getName]]} {
+    continue
+  }
+  while {$net ne "NULL" && [unloaded $net]} {
+    set next "NULL"
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} {
+        break
+      }
+      set input [$inst findITerm A]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+puts "Old scan output drivers: $removed cells removed"
+
+# ----------------------------------------------------------------------------
 # Filler
 # ----------------------------------------------------------------------------
 

@@ -53,9 +53,22 @@ test:
 # ----------------------------------------------------------------------------
 
 # The tile is judged first, because the top's levels check needs its verdict.
+# Every check runs even when one before it fails, and the target fails at
+# the end if any did.
+SIGNOFF_CHECKS := \
+  xcheck latency check-floorplan flat-timing ir-shares \
+  "slvt-tile SLVT_TILE_NETLIST=build/chest_tile/6_final.v" \
+  "slvt-top SLVT_TOP_NETLIST=build/chest_top/6_final.v" \
+  "scan-shift SCAN_LEVEL=tile" "scan-shift SCAN_LEVEL=top"
+
 signoff: build/chest_tile/6_final.gds views-tile build/chest_top/6_final.gds
-	$(SIGNOFF_RUN) signoff/chest_tile.toml
-	$(SIGNOFF_RUN) signoff/chest_top.toml
+	failed=""; \
+	$(SIGNOFF_RUN) signoff/chest_tile.toml || failed="$$failed chest_tile"; \
+	$(SIGNOFF_RUN) signoff/chest_top.toml || failed="$$failed chest_top"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf build/chest_tile build/chest_top build/signoff

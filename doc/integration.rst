@@ -99,6 +99,23 @@ joined to the chip's scan pins directly. The block is timed in the func and
 shift modes only, and the scan port budgets apply in the shift mode
 (Interface Datasheet, section 2.2).
 
+Shifting needs ``test_mode`` and ``scan_en`` high. The following table gives
+the chains of the current build, as the floorplan check traced them in the
+placed databases (``make check-floorplan``). Every scan flop has
+an inverting output, so a chain inverts its stream when its length is odd.
+The lockup latches add no cycle.
+
+=============  ==========================  ==========================
+Chain          Flops                       Path
+=============  ==========================  ==========================
+``i`` = 0..7   4 x 1,897 + 627 to 629      ``scan_in[i]``, tile ``i``
+                                           chains 0 to 3, lockup,
+                                           ``clk`` flops, lockup,
+                                           ``axi_clk`` flops,
+                                           ``scan_out[i]``
+=============  ==========================  ==========================
+
+
 8. Power
 ========
 

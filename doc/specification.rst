@@ -210,6 +210,57 @@ cycles keep the same margin. A tile leaves reset at most three cycles after
 the front end, while the first beat after a release takes at least five
 cycles to reach it, and ``in_ready`` is low in reset.
 
+3.4 Clock Trees
+---------------
+
+Each level's tree is built from ``BUFx12_ASAP7_75t_L`` with clock wires
+estimated on M5, and every register at both levels is meant to see one mean
+arrival of ``clk``, to which the port budgets of both levels are referred.
+
+The tile's tree is one balanced tree for its registers and the two clock
+gates' branches. The memories' clock pins are taken off before the tree is
+built and each is hung on the register tree through a buffer of its own at
+the pin, because the tree builder would otherwise clock the memories on a
+macro tree ahead of the registers. The tile's slow view gives clock tree
+paths of 236.4 to 288.2 ps at SS, so its registers follow its clock pin by
+262.3 ps on average.
+
+The top builds its register tree with the tiles' clock pins taken off. The
+tiles get a trunk of their own from the clock port, which climbs the
+spine's centre line with a repeater every 80 um, and a row buffer beside
+each pair of tiles drives both clock pins. Delay buffers ahead of the row
+buffers bring the four rows within 10 ps of the farthest, and delay buffers
+at the root of the register tree then match the spine registers to the
+tiles' registers (tile pin arrival plus the tile's insertion delay). The
+AXI clock gate is moved up the register tree until its branch is early,
+and delay buffers bring it back if needed. The balancing reads arrivals with
+the slow corner alone, because a session with both corners gives
+``axi_clk`` the other corner's latency up to its clock gate. The following
+table gives the figures of the final top at SS, from the clock tree stage's
+log.
+
+=======================================  =====================
+Figure                                   Value at SS
+=======================================  =====================
+Trunk repeaters, row buffers             7, 4
+Delay buffers ahead of rows 0 to 3       12, 8, 4, 0
+Tile clock pins, rows 0 to 3             481.0 to 490.2 ps
+Delay buffers at the register tree root  10
+Spine registers, mean                    742.4 ps
+Tile registers, mean                     746.9 ps
+``axi_clk`` registers, mean              735.0 ps
+AXI clock gate moved up                  4 levels
+=======================================  =====================
+
+The far row is 490 ps from the port because of the ASAP7 wire resistance,
+so the register tree, whose registers were 493 ps from the port on their
+own in a trial run, is delayed to match.
+The paths between a tile and the spine share only the clock port, and the
+5% on-chip variation on both clock paths of such a path costs about 75 ps of
+setup and hold at SS. A tap for each row from the register tree, which
+would share most of the tree, was tried and found no tree buffer near
+rows 2 and 3 early enough.
+
 4. Segment Time and Latency
 ===========================
 

@@ -52,19 +52,65 @@ read -105 ps of hold at FF, while a session with FF alone found every hold
 path met (12.9 ps at ``beat_data[31]``), because the divided clock carries
 the slow corner's latency up to its clock gate into the fast corner.
 
-4. Open Points
+4. Tile Trunk
+=============
+
+The tiles' registers followed the top's by the tiles' own insertion delay
+(about 240 ps at SS), which the port budgets do not allow for. The tiles'
+clock pins are now taken off before the register tree is built, and
+``flow/top/4_cts.tcl`` gives them a trunk of their own. Three forms were
+run on the placed top.
+
+- Taps from the register tree. A row buffer for each pair of tiles took its
+  input from the tree buffer nearest the row whose arrival left room for the
+  target. Only the top levels of the tree were early enough, and rows 2 and
+  3 hung on a buffer 261 and 439 um away, which slowed the whole register
+  tree from 493 to 632 ps. Limited to buffers within 60 um, the run stopped
+  with ``[ERROR FLW-0033] No register tree buffer within 60 um of tile
+  row 1 is early enough.``
+- A trunk from the clock port with a repeater every 80 um. The far row's
+  pins were clocked at 494 ps, and the tiles' registers at 762 ps against
+  495 ps for the spine's.
+- The same trunk, with delay buffers ahead of the nearer rows and at the
+  register tree's root. This is the form kept.
+
+The following table gives the clock figures at SS of the kept form on the
+final top.
+
+===============================  ===========  ==================
+Figure                           Trunk only   Trunk and balance
+===============================  ===========  ==================
+Tile pins, rows 0 to 3                        481.0 to 490.2 ps
+Spine registers, mean            495 ps       742.4 ps
+Tile registers, mean             762 ps       746.9 ps
+``axi_clk`` registers, mean                   735.0 ps
+===============================  ===========  ==================
+
+5. Corners in One Session
+=========================
+
+With SS and FF in one session, ``axi_clk`` took its early and late latency
+up to the clock gate from either corner. The same database read the
+following at SS in two sessions.
+
+==============  ============  ===========
+Session         Setup WNS     Hold WNS
+==============  ============  ===========
+SS alone        +1.8 ps       -24.6 ps
+SS and FF       -89.7 ps      -279.3 ps
+==============  ============  ===========
+
+Repair in the mixed session added 4,500 cells for misses that do not exist.
+The tree, setup repair and SS hold repair therefore run with SS alone, and
+hold at FF is repaired in ``flow/top/4_hold.tcl`` with FF alone. A first
+form of that stage used the kit's delay cells and put four of them (about
+100 ps each at SS) on the path from ``det_ready``, which then missed setup
+at SS by 475 ps. It now uses buffers only, with a margin of 5 ps, and added
+375 cells on the final top (FF hold from -35.1 to +5.0 ps).
+
+6. Open Points
 ==============
 
-The tile registers now follow the top's by the tiles' own insertion delay
-(about 240 ps at SS), which the port budgets do not allow for. A tap for
-each tile, taken from the register tree at the mean latency less that
-delay, is still to be built. The top's global route stopped at the check
-for macro pins on tracks:
-
-::
-
-   [ERROR FLW-0024] 2282 of 2608 macro pin shapes lie off their layer's tracks.
-
-The tiles must stand with their origins on the common grid of the M4 and
-M6 tracks (0.192 um in y), so routing, finishing and the GDS were not run
-at the top.
+The paths between a tile and the spine share only the clock port, so the
+derates act on about 750 ps of clock path on each side. A common trunk for
+the spine and the tiles, or a shallower register tree, would reduce it.

@@ -5,7 +5,7 @@ Integration Notes
 1. Block
 ========
 
-``chest_top`` is delivered as one hard block of about 306 by 711 um that
+``chest_top`` is delivered as one hard block of 304.776 by 709.560 um that
 contains eight copies of ``chest_tile`` and 64 SRAM macros (Channel
 Estimator Specification, section 6.4). Every signal port lies on the south
 edge, within the 70.2 um of the central spine, toward the receive FFT and

@@ -432,14 +432,14 @@ here.
 
 Utilization counts standard cells and macros over the core. The macros take
 ``4 x 8.36 x 33.6 + 4 x 16.72 x 42.0 = 1,124 + 2,809 = 3,933`` um2, and the
-first synthesis gives 6,673 um2 of cells (section 9). At 54% the core is
-``(6,673 + 3,933) / 0.54 = 19,640`` um2, and with a height of 1.5 times the
-width this gives ``sqrt(19,640 / 1.5) = 114.4`` um. The width is rounded up
-to four sites and the height to two rows, so the core is 114.480 by
-171.720 um and the die, with 1.08 um on each side, 116.640 by 173.880 um.
-The plan's 95 by 143 um rested on an estimate of 3,400 um2 of cells. Scan
-flops, tie cells and taps raise the utilization to 59.0% at the floorplan,
-and it is 58.5% after placement. The outline is fixed at RTL freeze.
+synthesis of section 9 gives 6,505 um2 of cells. At 54% the core is
+``(6,505 + 3,933) / 0.54 = 19,330`` um2, with a height of 1.5 times the
+width. The floorplan script rounds the width and height to its sites and
+rows, so the core is 114.048 by 171.180 um (53.9%) and the die, with 1.08 um
+on each side, 116.208 by 173.340 um. The first synthesis gave a core of
+114.480 by 171.720 um, and the plan's 95 by 143 um rested on an estimate of
+3,400 um2 of cells. Scan flops, tie cells and taps raise the utilization
+above 54% at the floorplan. The outline is fixed at RTL freeze.
 
 6.2 Tile Macros
 ---------------
@@ -481,11 +481,11 @@ carry power.
 6.4 Die and Spine
 -----------------
 
-The die is ``2 x 116.640 + 70.2 + 2 x 1.08 = 305.640`` um wide and ``4 x
-173.880 + 3 x 4.32 + 2 x 1.08 = 710.640`` um tall, with plain channels of
-4.32 um between rows (at most 10 um is allowed). The floorplan run so far
-was made with the abstract of an earlier tile netlist (116.208 by
-173.340 um) and gave a die of 304.776 by 708.480 um.
+The die is ``2 x 116.208 + 70.2 + 2 x 1.08 = 304.776`` um wide. Its height
+of 709.560 um holds four rows of tiles (``4 x 173.340`` um), three plain
+channels of 4.32 um (at most 10 um is allowed), the snap of each row to
+0.192 um that puts the tiles' pins on the top's tracks, and 1.08 um at
+each edge. The core is 302.616 by 707.400 um.
 
 The spine is 70.2 um wide. This is the first estimate, to be set from the
 first global route of the top. M5 and M7 give ``1/0.048 + 1/0.064 = 36.5``
@@ -588,7 +588,10 @@ Placed                  220,000   449,000  445,871
 
 The remaining cells of each level are RVT. SLVT cells are held to at most
 25% of the cells of each level. The top's setup figure is from the run in
-which its tiles stood as black boxes.
+which its tiles stood as black boxes. Since register arrays are mapped to
+flops ahead of Yosys's own memory passes (run record Register Arrays and the
+RTL Check), the tile synthesizes to 51,193 cells with 7,588 flops and the
+top to 31,644 cells with 5,023 flops.
 
 The tile is twice the estimate because of its two butterflies with
 hand-built Booth arrays, the floating-point profile update and threshold

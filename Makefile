@@ -61,7 +61,7 @@ SIGNOFF_CHECKS := \
   "slvt-top SLVT_TOP_NETLIST=build/chest_top/6_final.v" \
   "scan-shift SCAN_LEVEL=tile" "scan-shift SCAN_LEVEL=top"
 
-signoff: build/chest_tile/6_final.gds views-tile build/chest_top/6_final.gds
+signoff: build/chest_tile/6_final.gds views-tile build/chest_top/6_final.gds signoff/chest_top_bumps.toml
 	failed=""; \
 	$(SIGNOFF_RUN) signoff/chest_tile.toml || failed="$$failed chest_tile"; \
 	$(SIGNOFF_RUN) signoff/chest_top.toml || failed="$$failed chest_top"; \

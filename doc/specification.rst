@@ -544,6 +544,13 @@ bump sites of each supply stand at a pitch of 30 um, offset by half a pitch
 from those of the other. That is about 240 sites for each supply, at about
 2.5 mA each.
 
+Sign-off feeds the top's supplies at these sites rather than over the whole
+of its M9 pins. They stand every 30 um along each supply's M9 straps, which
+are 21.6 um apart, with the VSS sites 15 um from the VDD sites: 336 for VDD
+and 322 for VSS. ``scripts/gen_bump_sources.tcl`` writes them from the
+routed top into ``signoff/chest_top_bumps.toml``, which the top's sign-off
+configuration includes.
+
 8. Scan
 =======
 

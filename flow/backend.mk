@@ -145,3 +145,12 @@ views-tile:  $(HANDOFF_FILES)
 cts-top:     $(TOP_BUILD)/4_hold.odb
 route-top:   $(TOP_BUILD)/5_route.odb
 finish-top:  $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Top supply bumps for sign-off
+# ----------------------------------------------------------------------------
+
+# Committed with the project, because sign-off reads it; the strap places
+# follow the grid script, so it changes only with the grid.
+signoff/chest_top_bumps.toml: $(TOP_BUILD)/6_final.odb scripts/gen_bump_sources.tcl
+	BUMP_ODB=$< BUMP_TOML=$@ $(call run_stage,$(TOP_BUILD)/6_bumps.log,scripts/gen_bump_sources.tcl)

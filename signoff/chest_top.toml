@@ -2,7 +2,7 @@
 # chest_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/chest_top.limits.toml"
+include = ["signoff/chest_top.limits.toml", "signoff/chest_top_bumps.toml"]
 design  = "designs/chest_top.json"
 
 [files]

@@ -57,6 +57,23 @@ foreach net [[ord::get_db_block] getNets] {
 puts "Old scan output drivers: $removed cells removed"
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+
+# The clock stage names each trunk and row buffer's output net after the
+# buffer, and Verilog readers refuse a wire and a cell of one name, so such
+# nets get a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_clock
+    incr renamed
+  }
+}
+puts "Net names: $renamed nets renamed"
+
+# ----------------------------------------------------------------------------
 # Filler
 # ----------------------------------------------------------------------------
 

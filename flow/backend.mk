@@ -71,6 +71,9 @@ $(TOP_BUILD)/6_final.sha256: $(TOP_BUILD)/5_route.odb FORCE
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.sha256
 	$(call run_stage,$(@D)/6_finish.log,flow/top/6_finish.tcl)
 
+$(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb flow/top/6_spef.tcl
+	$(call run_stage,$(@D)/6_spef.log,flow/top/6_spef.tcl)
+
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
@@ -144,7 +147,7 @@ finish-tile: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
 views-tile:  $(HANDOFF_FILES)
 cts-top:     $(TOP_BUILD)/4_hold.odb
 route-top:   $(TOP_BUILD)/5_route.odb
-finish-top:  $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
+finish-top:  $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.spef
 
 # ----------------------------------------------------------------------------
 # Top supply bumps for sign-off

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -30,12 +31,14 @@ args = parser.parse_args()
 # The technology file names its LEF relative to a folder that does not
 # exist here, and a LEF that is not found only costs the vias a warning.
 # Every LEF is therefore given by its full path, and none is picked up from
-# the DEF's folder. Placement blockages and regions have no mask layer and
+# the DEF's folder. The reader takes a relative path from the DEF's folder,
+# where it found no tile LEF and placed each mirrored tile from a dummy
+# macro of no size, one tile width west of its place. Placement blockages and regions have no mask layer and
 # are left out.
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = args.lef
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_placement_blockages = False
 options.lefdef_config.produce_regions = False

@@ -133,7 +133,7 @@ FLAT_DIR          ?= build/flat
 FLAT_TILE_NETLIST ?= build/chest_tile/6_final.v
 FLAT_TILE_SPEF    ?= build/chest_tile/5_route.spef
 FLAT_TOP_NETLIST  ?= build/chest_top/6_final.v
-FLAT_TOP_SPEF     ?= build/chest_top/5_route.spef
+FLAT_TOP_SPEF     ?= build/chest_top/6_final.spef
 FLAT_DEVELOPMENT  ?= 0
 FLAT_RUNS         := $(foreach corner,SS FF,$(foreach mode,func shift,$(FLAT_DIR)/$(corner)_$(mode)))
 

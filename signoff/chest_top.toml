@@ -81,12 +81,22 @@ model = ["tb/models/fakeram_256x64.sv"]
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are put in after synthesis, and the RTL ties scan_out low"
+reason = "scan flops and chains are put in after synthesis; the RTL ties scan_out and the tiles' scan inputs low, and the chains drive the tiles' scan inputs, which the tiles read only while scan_en is high"
 
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches, open while the clock is low, where each chain leaves its tile for the spine's tree and where it passes from the free branch to the gated one"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite access completes with OKAY (Interface Datasheet, section 6.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses, so the two low address bits are ignored (Interface Datasheet, section 6.1)"

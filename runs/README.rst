@@ -149,3 +149,43 @@ own wire estimates.
      - 0
      - 0
      - 7,794
+   * - chest_tile with stitched chains, first netlist (tile_scan_chains)
+     - 6 GDS and views
+     - +5.0
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 8,210
+   * - chest_tile rebuilt from the netlist with arrays mapped first (tile_rtl_check, tile_signoff), sign-off's figures
+     - 6 GDS, views and whole sign-off
+     - +6.4
+     - 0
+     - +18.5
+     - 0
+     - 4 (M1 minimum area)
+     - 8,102
+   * - chest_top trial of the clock trunk, both corners in one repair session (top_clock_tree)
+     - 4 clock tree
+     - -89.7
+     - -322.7
+     - -279.3
+     -
+     -
+     - 5,717
+   * - chest_top, first route stopped by the machine at 31 GB (top_route)
+     - 5 detailed route, not finished
+     - -28.7 (global route)
+     - -515.1
+     - +24.4
+     - 0
+     -
+     -
+   * - chest_top with stitched chains and the tile trunk (top_route)
+     - 6 GDS
+     - -87.4
+     - -1,105.4
+     - -92.6
+     - 0
+     - 100
+     - 5,323

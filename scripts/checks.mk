@@ -131,7 +131,7 @@ ir-refuses-bad:
 
 FLAT_DIR          ?= build/flat
 FLAT_TILE_NETLIST ?= build/chest_tile/6_final.v
-FLAT_TILE_SPEF    ?= build/chest_tile/5_route.spef
+FLAT_TILE_SPEF    ?= build/chest_tile/views/chest_tile_slow.spef
 FLAT_TOP_NETLIST  ?= build/chest_top/6_final.v
 FLAT_TOP_SPEF     ?= build/chest_top/6_final.spef
 FLAT_DEVELOPMENT  ?= 0

@@ -11,10 +11,12 @@ delay power profile and up to three threshold passes. Each tile holds four
 
 ![Placed tile](runs/chest_tile_place.png)
 
-The design is not signed off. The tile and the top are placed on their
-designed floorplans. The tile is routed to GDS, and sign-off's layout, deck
-and timing checks pass on it; its logic checks and the whole top are still
-to be run. The items still open are listed in `signoff/pending` and below.
+The design is not signed off. Both levels are routed to GDS with stitched
+scan chains and their clock trees, and a whole sign-off run is recorded for
+each. The tile's run is open on four M1 minimum-area shapes and an IR drop of
+1.001% against its 1% share; the top's open items, and the tile's, are listed
+in `signoff/pending`. Where `signoff` itself cannot judge an item, the row says
+so and the project's own check is named.
 
 ## Targets
 
@@ -23,26 +25,27 @@ run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, tile | 941 ps | placed +23.0 ps, TNS 0 | `make place-tile` at dfed42b |
-| Core clock, setup at SS, top | 941 ps | placed -24.9 ps, TNS -78.5 ps, 8 endpoints in the descrambler | `make place-top` at dfed42b |
+| Core clock, setup at SS, tile | 941 ps | routed +6.4 ps, hold at FF +18.5 ps | `signoff run signoff/chest_tile.toml` (runs/tile_signoff.rst) |
+| Core clock, setup at SS, top | 941 ps | routed -87.4 ps, TNS -1,105 ps, hold at SS -92.6 ps (flow's extraction) | `make finish-top` (runs/top_route.rst) |
 | Segment time | 3,300 cycles | 3,004 cycles | testbench `+test=workload`, `FIGURE segment_cycles` |
 | Pilot port to farthest tile's input register | 6 cycles | 6 (tiles 4 to 7), 5 (tiles 0 to 3) | `make latency` |
 | Tile output register to detector port | 5 cycles | 5 (tiles 4 to 7), 4 (tiles 0 to 3) | `make latency` |
 | Block-start wait | 32 cycles | 18 cycles | testbench and `make latency` |
-| Tile starting utilisation | 54% | 53.9% | `make floorplan-tile` |
-| Tile outline, tall to wide | about 1.5 | 114.480 x 171.720 um core (1.50) | `make floorplan-tile` |
-| Channels between stacked tiles | at most 10 um | 4.32 um | `make floorplan-top` |
-| SLVT share | at most 25% | 0% tile, 0% top | `make slvt-tile slvt-top` |
-| Tile cells (planned 26,000, corrected to 52,000) | 78,000 (1.5 x locked 52,000) | 51,648 | `make synth-tile` |
-| Top cells (planned 12,000, corrected to 33,000) | 36,000 (1.5 x locked 24,000) | 31,672 | `make synth-top` at a20a3a2 |
-| RTL line and branch coverage | 90% | 99.7%, 99.5% | `signoff run signoff/chest_top.toml --only coverage` at a20a3a2 |
-| Mutants caught, all modules / control | 85% / 70% | 86.7% (26 of 30) / 100% | `signoff run signoff/chest_top.toml --only mutants` at a20a3a2 |
+| Tile starting utilisation | 54% | 53.9% | `make check-floorplan` |
+| Tile outline, tall to wide | about 1.5 | 114.048 x 171.180 um core (1.50), die 116.208 x 173.340 um | `make check-floorplan` |
+| Top die | | 304.776 x 709.560 um | `make place-top` |
+| Channels between stacked tiles | at most 10 um | 4.32 um | `make check-floorplan` |
+| SLVT share | at most 25% | 0% tile, 0% top at synthesis | `make slvt-tile slvt-top` |
+| Tile cells (planned 52,000) | 78,000 (1.5 x locked 52,000) | 51,193 | sign-off size check |
+| Top cells (planned 33,000) | 36,000 (1.5 x locked 24,000) | 31,644 | `make synth-top` |
+| RTL line and branch coverage | 90% | 99.7%, 99.4% | sign-off coverage, tile run |
+| Mutants caught, all modules / control | 85% / 70% | 96.7% / 90.0% (tile run), 86.7% / 100% (top) | sign-off mutants |
 | No unknown control output after reset | none | none in 4,090 cycles | `make xcheck` |
-| Static IR drop, tile share | 1% | 0.94% (estimate, typical-only memory power) | `signoff run signoff/chest_tile.toml --only layout,decks,timing` at dfed42b |
-| Static IR drop, top share | 2% | not run | |
-| Routed tile, setup at SS / hold at FF | 0 ps | +15.8 ps / +5.0 ps, 0 router violations | `make finish-tile` and sign-off at dfed42b |
-| Flat timing in eight contexts | met | not run | |
-| Sign-off at both levels | SIGNOFF PASS | not run on a final layout | |
+| Static IR drop, tile share | 1% | 1.001% (estimate, typical-only memory power) | tile sign-off run |
+| Static IR drop, top share | 2% | TOP_IR | top sign-off run, fed at the bump sites |
+| Scan chains | 4 per tile, 8 at the top | 4 x 1,897 flops per tile, 8 x (4 x 1,897 + 627 to 629) at the top | `make check-floorplan` |
+| Flat timing in eight contexts | met | FLAT_FIGURE | `make -j2 flat-timing` |
+| Sign-off at both levels | SIGNOFF PASS | tile OPEN, top TOP_VERDICT | runs/tile_signoff.rst, runs/top_signoff.rst |
 
 Figures that rest on the memories' typical-only Liberty are estimates.
 
@@ -59,7 +62,11 @@ installed; the model and its case generator use the Python standard library.
 | `make synth-tile`, `make synth-top` | Synthesis of each level into `build/LEVEL/1_synth.v` |
 | `make place-tile`, `make place-top` | Floorplan, power grid, scan flops and placement |
 | `make abstract-tile` | The placed tile's LEF and its SS and FF Liberty views |
-| `make signoff` | Every level to GDS and the whole sign-off |
+| `make finish-tile views-tile`, `make finish-top` | Clock tree, routing, filler and GDS of each level, and the tile's hand-off views |
+| `make flat-timing` | Flat timing of both levels in OpenSTA, all eight contexts, SS and FF, func and shift |
+| `make scan-shift SCAN_LEVEL=tile` or `top` | Scan shift simulation of every chain of a final netlist |
+| `make ir-shares` | IR drop of each level against its share, read from sign-off's reports |
+| `make signoff` | Every level to GDS, the whole sign-off, and the checks above |
 
 Stages rerun when the content of their inputs changes. Set `THREADS` to
 change the thread count (default 4).

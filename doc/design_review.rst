@@ -129,7 +129,9 @@ which were found afterwards by reading the plan against the same cases.
        tiles left about 100 ps of slack.
      - Both buses pass through the station registers for tiles 4 to 7.
      - flat timing in all eight contexts
-     - open, flat timing has not been run
+     - open, the first flat run met setup on ``cfg_*`` and ``sts_*`` in all
+       eight contexts (worst +65.3 ps and +288.8 ps at SS, Tile Port Budget
+       Record), but other groups miss
    * - R12
      - Medium
      - A full-scale RE (32767, 32767) descrambled by the conjugate pilot
@@ -166,9 +168,9 @@ which were found afterwards by reading the plan against the same cases.
        Datasheet, section 2.2). The gate is placed at the root of the
        ``clk`` tree, and its clock-gating hold is checked at both corners.
      - STA of the clock gate enable at SS and FF
-     - open, the budget is stated with a 0 ps minimum, and the
-       clock-gating hold of the ``axi_clk`` gate can be judged only after a
-       clock tree of the top
+     - open, the top has its clock tree and sign-off timed the routed top,
+       but the gate's enable check was not read out of its reports; the gate
+       stands four levels below the root of the register tree, not at it
    * - N4
      - Medium
      - A profile clear written as a pulse could be lost when it met an

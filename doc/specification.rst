@@ -407,22 +407,22 @@ register and ``941 - 500 - 30 = 411`` ps from the clock to an output pin.
 Each end is a port register next to the pin and needs about 150 ps. The
 following table gives the budgets, which hold for all eight contexts.
 
-=============================  =====  ====  ========  =======
+=============================  =====  ====  ========  ================
 Tile ports                     Mode   Min   Initial   Frozen
-=============================  =====  ====  ========  =======
-Inputs other than ``clk``      func   0 ps  450 ps    pending
-Outputs                        func   0 ps  500 ps    pending
-``scan_in``, ``scan_out``      shift  0 ps  4,000 ps  pending
-=============================  =====  ====  ========  =======
+=============================  =====  ====  ========  ================
+Inputs other than ``clk``      func   0 ps  450 ps    -70 to 560 ps
+Outputs                        func   0 ps  500 ps    0 to 700 ps
+``scan_in``, ``scan_out``      shift  0 ps  4,000 ps  0 to 4,000 ps
+=============================  =====  ====  ========  ================
 
 The input figure is an arrival. It is derived for ``in_valid``, ``in_data``,
 ``in_user``, ``out_ready`` and ``cfg_*``, and ``rst_n``, ``scan_en``,
 ``test_mode`` and ``scan_in`` take it as well. The output figure is an
 output delay, derived for ``out_*``, ``in_ready`` and ``sts_*`` and applied
-to ``scan_out`` too. The budgets are revised once from the first flat
-run with extracted parasitics across both levels. The old and new figures
-are recorded in that run's record, and the frozen figures are then entered
-here.
+to ``scan_out`` too. The budgets were revised once from the first flat run
+with extracted parasitics across both levels, by port group, and are
+frozen. The Tile Port Budget Record gives the old and new figure of each
+group, the contexts that set them and the flat slack of every context.
 
 6. Floorplan
 ============
@@ -617,23 +617,26 @@ the top's count passes against a bound of 36,000.
 The following table gives the timing of each level so far, at SS for setup
 unless stated otherwise.
 
-=================================  ===========  ==========  ======================
-Database                           Setup        Hold at FF  Parasitics
-=================================  ===========  ==========  ======================
-Tile, synthesized                  +134.8 ps                None, ideal clocks
-Tile, placed                       +23.0 ps                 Placement estimate
-Tile, routed                       +15.8 ps     +5.0 ps     Sign-off's extraction
-Top, synthesized, tiles as boxes   +73.6 ps                 None, ideal clocks
-Top, placed                        -24.9 ps                 Placement estimate
-=================================  ===========  ==========  ======================
+=================================  ===========  ===========  ======================
+Database                           Setup        Hold at FF   Parasitics
+=================================  ===========  ===========  ======================
+Tile, synthesized                  +119.5 ps                 None, ideal clocks
+Tile, placed                       +37.9 ps                  Placement estimate
+Tile, routed, old budgets          +6.4 ps      +18.5 ps     Sign-off's extraction
+Tile, routed, frozen budgets       -48.9 ps     -14.3 ps     Sign-off's extraction
+Top, placed                        -42.4 ps                  Placement estimate
+Top, routed                        -204.8 ps    -12.3 ps     Sign-off's extraction
+Flat, worst context                -230.9 ps    -6.0 ps      Both levels extracted
+=================================  ===========  ===========  ======================
 
-The placed tile has no failing endpoint after the RTL changes recorded in
-the run record Tile Placement Timing at SS, and the routed tile passes
-sign-off's layout, deck and timing checks (run record Routed Tile and Its
-Sign-off). The top's placement misses by 24.9 ps on eight endpoints of the
-descrambler's sums (run record Top Placement Timing). Flat timing across
-both levels has not been run, so the port budgets of section 5 are still
-the initial ones.
+The routed tile met its first budgets in sign-off's whole run (run record
+Tile Whole Sign-off Run). The first flat run across both levels set the
+frozen budgets (Tile Port Budget Record), against which the tile misses on
+``in_valid`` and ``out_ready`` and must be closed again. The top's worst
+setup paths run from lockup latches into scan inputs, which the func
+constraints time at the core clock although they only shift. Its
+functional misses are the hold of the pilot inputs at FF and the clock skew
+of its port registers (run record Top Route and GDS).
 
 11. Verification
 ================

@@ -27,22 +27,42 @@ sdc  = ["constraints/chest_tile_shift.sdc"]
 # ----------------------------------------------------------------------------
 
 # One set of budgets for all eight tile contexts, against the mean clock
-# arrival. These are the first budgets, to be revised once after the first
-# flat run with extracted parasitics.
+# arrival. They were set once from the first flat run across both levels
+# (Tile Port Budget Record, section 3) and are frozen.
 [[timing.port]]
-name      = ["in_valid", "in_data*", "in_user*", "out_ready", "cfg_*"]
+name      = ["in_valid", "in_data*", "in_user*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.450]
+input_ns  = [0.0, 0.520]
 
 [[timing.port]]
-name      = ["out_valid", "out_data*", "out_floor*", "in_ready", "sts_*"]
+name      = ["out_ready"]
 modes     = ["func"]
-output_ns = [0.0, 0.500]
+input_ns  = [-0.070, 0.300]
+
+[[timing.port]]
+name      = ["cfg_*"]
+modes     = ["func"]
+input_ns  = [-0.040, 0.560]
+
+[[timing.port]]
+name      = ["in_ready"]
+modes     = ["func"]
+output_ns = [0.0, 0.610]
+
+[[timing.port]]
+name      = ["out_valid", "out_data*", "out_floor*"]
+modes     = ["func"]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name      = ["sts_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.450]
+input_ns  = [0.0, 0.460]
 output_ns = [0.0, 0.500]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4

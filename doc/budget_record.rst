@@ -1,0 +1,103 @@
+=============================
+Tile Port Budget Record
+=============================
+
+1. Budgets
+==========
+
+The eight copies of ``chest_tile`` share one constraint set, whose port
+budgets count from the mean arrival of ``clk`` at the tile's flops
+(Channel Estimator Specification, section 5.2). An input budget is the
+latest arrival of data at the tile's pin, and an output budget is the
+output delay that the top needs after the tile's pin. This record gives the
+first flat run across both levels, the budgets set from it, and the flat
+slack of each context.
+
+2. First Flat Run
+=================
+
+``make -j2 flat-timing`` at 71baf09 timed the final top netlist with its
+own extracted parasitics and the final tile netlist with the tile's
+extracted parasitics on each of its eight copies, in one OpenSTA session for
+each corner and mode. The following table gives the worst slack of each
+context (paths into, out of and inside that tile) and of the top's own
+paths, in picoseconds.
+
+=============  ========  ========  ========  ========  ========  ========
+Context        SS func   SS func   SS shift  SS shift  FF func   FF shift
+               setup     hold      setup     hold      hold      hold
+=============  ========  ========  ========  ========  ========  ========
+``u_tile_0``   -19.4     +42.0     +3,618.2  +42.0     -6.0      -6.0
+``u_tile_1``   +6.4      +42.0     +3,571.3  +42.0     +12.0     +12.0
+``u_tile_2``   +6.4      +42.0     +3,540.6  +42.0     +16.4     +16.4
+``u_tile_3``   +6.4      +42.0     +3,479.0  +42.0     +18.5     +18.5
+``u_tile_4``   -105.0    +42.0     +3,354.0  +42.0     +18.5     +18.5
+``u_tile_5``   -113.8    +42.0     +3,345.2  +42.0     +4.2      +4.2
+``u_tile_6``   -230.9    +42.0     +3,228.1  +42.0     +18.5     +18.5
+``u_tile_7``   -166.8    +42.0     +3,292.2  +42.0     +18.5     +18.5
+Top's own      -204.8    +18.2     +3,324.7  -27.4     -12.3     -28.1
+=============  ========  ========  ========  ========  ========  ========
+
+The misses of contexts 4 to 7 at SS in func are the scan inputs of the far
+tiles (``scan_in`` into the first flop of a chain), which the func
+constraints time at the core clock although the chains shift only in the
+shift mode. The scan flop's setup arc from SI carries no condition, so the
+case analysis on ``scan_en`` does not remove it. Context 0 misses on
+``out_valid`` toward the collector. Paths wholly inside a tile read as they
+do in the tile alone (+6.4 ps), and the top's own misses are those of its
+routed database (run record Top Route and GDS). The single extraction rule
+of the kit serves both corners.
+
+3. Rebudget
+===========
+
+The flat run gives, for each context and port group, the latest arrival
+at an input pin and the output delay that the top needs after an output
+pin, both from that context's mean clock arrival at the tile's flops. The
+new budgets take the worst of the eight contexts at SS for the maximum and
+at SS or FF for the minimum, rounded out, so that each covers every context.
+The following table gives the old and new budgets in picoseconds, with the
+worst context.
+
+==========================================  ========  ==============  ==========  ==========================
+Tile ports                                  Old       Needed          New         Worst context
+==========================================  ========  ==============  ==========  ==========================
+``in_valid``, ``in_data``, ``in_user``      0 to 450  8.5 to 514.2    0 to 520    ``u_tile_0``
+``out_ready`` (input)                       0 to 450  -60.0 to 292.3  -70 to 300  ``u_tile_5``, ``u_tile_0``
+``cfg_*``                                   0 to 450  -29.9 to 550.6  -40 to 560  ``u_tile_5``, ``u_tile_6``
+``rst_n``, ``test_mode``, ``scan_en``       0 to 450  46.9 to 447.0   0 to 460    ``u_tile_2``
+``in_ready`` (output)                       0 to 500  192.6 to 608.4  0 to 610    ``u_tile_3``
+``out_valid``, ``out_data``, ``out_floor``  0 to 500  34.8 to 726.4   0 to 700    ``u_tile_0``
+``sts_*``                                   0 to 500  10.9 to 387.6   0 to 400    ``u_tile_7``
+==========================================  ========  ==============  ==========  ==========================
+
+The output budget of ``out_*`` is set below the 726.4 ps that context 0
+needed, because the tile's own path from its clock to ``out_valid`` takes
+about 204 ps and the two sides together missed by 19.4 ps. The budget of
+700 ps leaves the tile 211 ps and asks the top to take 26 ps out of the
+collector's ready path. The scan budgets of the shift mode (0 to 4,000 ps)
+are unchanged, since every shift path met with more than 3.2 ns to spare.
+
+``signoff run signoff/chest_tile.toml --only timing`` judged the routed
+tile against the new budgets. Two items miss, both on the tile's side of
+its ports:
+
+::
+
+   fail setup/func/SS: -0.048913 ns (at least 0), in_valid to u_link_receiver.beat[1]$_SDFFE_PN0P_/D; 122 of 15790 endpoints miss
+   fail hold/func/FF: -0.014257 ns (at least 0), out_ready to u_link_transmitter.read_pointer[1]$_SDFFE_PN0P_/D; 18 of 15790 endpoints miss
+
+The input group's budget is set by ``in_user[0]`` of context 0 (514.2 ps),
+while ``in_valid`` drives the deepest logic behind the tile's input pins,
+and the new minimum of ``out_ready`` (-70 ps) asks for more hold than the
+tile was repaired to. The tile was closed against the old budgets, so it
+must be closed again against these, which its flow does by reading the same
+constraints.
+
+4. Freeze
+=========
+
+From this record on, the tile's constraint set (``constraints/chest_tile_*.sdc``
+and the port budgets of ``signoff/chest_tile.toml``) is frozen. Final flat
+timing in every context must prove it, and a later change of a budget needs
+a reason from a report, a review or a failing test.

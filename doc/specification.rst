@@ -558,7 +558,7 @@ Every flop is replaced by a scan flop (``SDFHx1``) at the floorplan stage,
 and the chains are stitched by location after global placement. The scan
 flop has only an inverted output, so every chain inverts at each flop.
 
-Each tile has four chains of equal length (1,919 or 1,920 flops). The flops
+Each tile has four chains of equal length (1,897 flops each). The flops
 are dealt to the chains in four bands of equal count from south to north,
 the band nearest each chain's pins going to that chain, and each band is
 walked from the pin edge in columns 2.16 um wide. Top chain ``i`` enters at
@@ -576,6 +576,12 @@ covers both modes at once. It therefore frees ``scan_en`` from the func
 mode's case analysis and leaves out its setup paths to the flops, because
 ``scan_en`` changes only between shift and capture at the 125 MHz test
 clock. Sign-off times the chains in the shift mode alone.
+
+The scan shift simulation (``make scan-shift``) shifts a random stream
+through every chain of a final netlist and finds each chain's length. On
+the final netlists the tile's four chains hold all 7,588 scan flops, and
+the top's eight chains (8,215 to 8,217 flops) all 65,727 of the top and its
+tiles.
 
 9. Sizes
 ========

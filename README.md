@@ -42,10 +42,10 @@ run that gave it.
 | Mutants caught, all modules / control | 85% / 70% | 96.7% / 90.0% (tile run), 86.7% / 100% (top) | sign-off mutants |
 | No unknown control output after reset | none | none in 4,090 cycles | `make xcheck` |
 | Static IR drop, tile share | 1% | 1.001% (estimate, typical-only memory power) | tile sign-off run |
-| Static IR drop, top share | 2% | TOP_IR | top sign-off run, fed at the bump sites |
-| Scan chains | 4 per tile, 8 at the top | 4 x 1,897 flops per tile, 8 x (4 x 1,897 + 627 to 629) at the top | `make check-floorplan` |
-| Flat timing in eight contexts | met | FLAT_FIGURE | `make -j2 flat-timing` |
-| Sign-off at both levels | SIGNOFF PASS | tile OPEN, top TOP_VERDICT | runs/tile_signoff.rst, runs/top_signoff.rst |
+| Static IR drop, top share | 2% | 1.01% on VSS, 0.76% on VDD, fed at 322 and 336 bump sites (estimate) | top sign-off run, fed at the bump sites |
+| Scan chains | 4 per tile, 8 at the top | 4 x 1,897 flops per tile, 8 of 8,215 to 8,217 flops at the top, every scan flop shifted through | `make scan-shift SCAN_LEVEL=tile`, `SCAN_LEVEL=top` on the final netlists |
+| Flat timing in eight contexts | met | not met: setup -230.9 ps at SS (far tiles' scan inputs timed at the core clock), -19.4 ps on `out_valid` in context 0, hold -6.0 ps at FF in context 0 | `make -j2 flat-timing` |
+| Sign-off at both levels | SIGNOFF PASS | tile OPEN (25 checks pass), top run cut short in its DRC deck: of 26 checks judged, 17 pass, 8 are open, and the kit has no antenna rules | runs/tile_signoff.rst, runs/top_signoff.rst |
 
 Figures that rest on the memories' typical-only Liberty are estimates.
 
@@ -58,7 +58,7 @@ installed; the model and its case generator use the Python standard library.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: model check, generated cases current, sign-off lock, design and bench at both levels, mutants, four-state and latency checks, synthesis, tile placement, early sign-off at both levels, SLVT and floorplan checks. CI runs it through `.ci/run`. |
+| `make test` | The test command: model check, generated cases current, sign-off lock, design and bench at both levels, mutants, line and branch coverage (90%), four-state and latency checks, synthesis, tile placement, early sign-off at both levels, SLVT and floorplan checks. CI runs it through `.ci/run`. |
 | `make synth-tile`, `make synth-top` | Synthesis of each level into `build/LEVEL/1_synth.v` |
 | `make place-tile`, `make place-top` | Floorplan, power grid, scan flops and placement |
 | `make abstract-tile` | The placed tile's LEF and its SS and FF Liberty views |

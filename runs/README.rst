@@ -189,3 +189,11 @@ own wire estimates.
      - 0
      - 100
      - 5,323
+   * - flat timing of both levels, first run (Tile Port Budget Record in doc/)
+     - flat STA, 8 contexts, SS and FF, func and shift
+     - -230.9
+     -
+     - -28.1
+     -
+     -
+     -

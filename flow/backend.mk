@@ -100,7 +100,17 @@ $(TOP_BUILD)/5_clean.odb: $(TOP_BUILD)/5_clean.sha256
 	$(call run_stage,$(@D)/5_clean.log,flow/top/5_clean.tcl)
 	cat $(@D)/5_clean.rpt
 
-$(TOP_BUILD)/6_final.sha256: $(TOP_BUILD)/5_clean.odb FORCE
+$(TOP_BUILD)/5_setup.sha256: $(TOP_BUILD)/5_clean.odb $(TOP_BLOCK_VIEWS) FORCE
+	$(call content_stamp,$(call stage_inputs,$< $(TOP_BLOCK_VIEWS),flow/top/5_setup.tcl flow/top/5_setup_apply.tcl flow/eco_swap.tcl,$(TOP_CONSTRAINTS)))
+
+# One session chooses the swaps on extracted wires, and a second makes them
+# on the routed database as read (see flow/top/5_setup.tcl).
+$(TOP_BUILD)/5_setup.odb: $(TOP_BUILD)/5_setup.sha256
+	$(call run_stage,$(@D)/5_setup.log,flow/top/5_setup.tcl)
+	$(call run_stage,$(@D)/5_setup_apply.log,flow/top/5_setup_apply.tcl)
+	cat $(@D)/5_setup.rpt
+
+$(TOP_BUILD)/6_final.sha256: $(TOP_BUILD)/5_setup.odb FORCE
 	$(call content_stamp,$(call stage_inputs,$<,flow/top/6_finish.tcl,))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.sha256
@@ -181,7 +191,7 @@ route-tile:  $(TILE_BUILD)/5_eco.odb
 finish-tile: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
 views-tile:  $(HANDOFF_FILES)
 cts-top:     $(TOP_BUILD)/4_shift.odb
-route-top:   $(TOP_BUILD)/5_clean.odb
+route-top:   $(TOP_BUILD)/5_setup.odb
 finish-top:  $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.spef
 
 # ----------------------------------------------------------------------------

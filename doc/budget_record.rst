@@ -147,3 +147,11 @@ stand. The top's own paths missed setup at SS in the func mode by 26.4 ps,
 from ``det_ready`` through three hold buffers of the shift-mode repairs,
 and their hold at FF was +3.7 ps; the run gave FLAT TIMING FAIL, which
 stands in ``signoff/pending`` (``flat_timing``).
+
+The setup ECO on the third pass's routed top (run record Setup ECO)
+swapped 467 cells on the ``det_ready`` paths to SLVT. ``make -j2
+flat-timing`` on the new final netlists gave FLAT TIMING PASS in all four
+runs: the eight tile contexts as before (setup +10.5 ps at SS, hold
++18.0 ps or more at FF), the top's own setup at SS +9.4 ps and hold at FF
++3.7 ps. The frozen budgets stand, proved in every context, and the
+``flat_timing`` row has left ``signoff/pending``.

@@ -261,3 +261,19 @@ own wire estimates.
      -
      -
      -
+   * - chest_top, setup ECO on the third pass, 467 cells to SLVT (setup_eco), flow's extraction
+     - 6 GDS and whole sign-off: SIGNOFF PASS (29 checks)
+     - 0.0 (flow), +9.4 (sign-off)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 5,663
+   * - flat timing after the setup ECO (setup_eco; Tile Port Budget Record, section 5)
+     - flat STA, 8 contexts, SS and FF, func and shift: FLAT TIMING PASS
+     - +9.4 (top's own)
+     -
+     - +3.7
+     -
+     -
+     -

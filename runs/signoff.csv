@@ -22,8 +22,8 @@ chest_top,excepted_endpoints,0
 chest_top,exceptions,4
 chest_top,hold_slack_ns,0.003689
 chest_top,period_ns,0.941
-chest_top,power_mw,646.449
-chest_top,setup_slack_ns,-0.026411
+chest_top,power_mw,646.462
+chest_top,setup_slack_ns,0
 chest_top,synth_cells,31636
 chest_top,timed_endpoints,23388
 chest_top,wire_length_um,583432

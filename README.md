@@ -11,13 +11,16 @@ delay power profile and up to three threshold passes. Each tile holds four
 
 ![Placed tile](runs/chest_tile_place.png)
 
-The tile is signed off: `signoff run signoff/chest_tile.toml` gives SIGNOFF
-PASS (28 checks) on the frozen port budgets. The top is not. Its third pass
-(runs/third_pass.rst) rebuilt it on a denser M7, M8 and M9 grid, which
-brought its IR drop from 4.40% to under its 2% share, but the repair
-stage's shift-mode hold buffers on `det_ready` cost 26.4 ps of func-mode
-setup at SS, which stands in `signoff/pending` with its figure. Flat timing
-passes in all eight tile contexts; the top's own paths miss that setup.
+Both levels are signed off. `signoff run signoff/chest_tile.toml` gives
+SIGNOFF PASS (28 checks) on the frozen port budgets, and
+`signoff run signoff/chest_top.toml` gives SIGNOFF PASS (29 checks) on the
+finished top (runs/setup_eco.rst). The top's third pass (runs/third_pass.rst)
+rebuilt it on a denser M7, M8 and M9 grid, which brought its IR drop from
+4.40% to 1.25% against its 2% share; a setup ECO on the routed top then
+swapped 467 cells on the `det_ready` paths to SLVT, which mended the
+26.4 ps func-mode setup miss that the shift-mode hold buffers had left.
+Flat timing passes in all eight tile contexts and on the top's own paths.
+`signoff/pending` is empty.
 
 ![Finished top: M8 and M9 mesh over the tiles and the spine](runs/chest_top_final.png)
 
@@ -29,7 +32,7 @@ run that gave it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS, tile | 941 ps | +2.6 ps on the frozen budgets, hold at FF +16.5 ps | `signoff run signoff/chest_tile.toml` (runs/second_pass.rst) |
-| Core clock, setup at SS, top | 941 ps | not met in the third pass: -26.4 ps (flat timing) from `det_ready`; met at every corner in both modes in the second pass | `make flat-timing`, `signoff run signoff/chest_top.toml` (runs/third_pass.rst, runs/second_pass.rst) |
+| Core clock, setup at SS, top | 941 ps | +9.4 ps in the func mode on the worst register path (`det_ready`), hold at FF +3.7 ps; third pass -26.4 ps before the setup ECO | `signoff run signoff/chest_top.toml`, `make flat-timing` (runs/setup_eco.rst) |
 | Segment time | 3,300 cycles | 3,004 cycles | testbench `+test=workload`, `FIGURE segment_cycles` |
 | Pilot port to farthest tile's input register | 6 cycles | 6 (tiles 4 to 7), 5 (tiles 0 to 3) | `make latency` |
 | Tile output register to detector port | 5 cycles | 5 (tiles 4 to 7), 4 (tiles 0 to 3) | `make latency` |
@@ -38,17 +41,17 @@ run that gave it.
 | Tile outline, tall to wide | about 1.5 | 114.048 x 171.180 um core (1.50), die 116.208 x 173.340 um | `make check-floorplan` |
 | Top die | | 304.776 x 709.560 um | `make place-top` |
 | Channels between stacked tiles | at most 10 um | 4.32 um | `make check-floorplan` |
-| SLVT share | at most 25% | 0.52% tile, 3.18% top, final netlists | `make slvt-tile slvt-top` on the final netlists (runs/third_pass.rst) |
+| SLVT share | at most 25% | 0.52% tile, 4.29% top, final netlists | `make slvt-tile slvt-top` (`SLVT_TOP_NETLIST=build/chest_top/6_final.v`) on the final netlists (runs/setup_eco.rst) |
 | Tile cells (planned 52,000) | 78,000 (1.5 x locked 52,000) | 51,193 | sign-off size check |
 | Top cells (planned 33,000) | 36,000 (1.5 x locked 24,000) | 31,644 | `make synth-top` |
 | RTL line and branch coverage | 90% | 99.7%, 99.4% | sign-off coverage, tile run |
-| Mutants caught, all modules / control | 85% / 70% | 96.7% / 90.0% (tile run), passed in the top run | sign-off mutants |
+| Mutants caught, all modules / control | 85% / 70% | 96.7% / 90.0% (tile run), 86.7% / 100% (top run, runs/setup_eco.rst) | sign-off mutants |
 | No unknown control output after reset | none | none in 4,090 cycles | `make xcheck` |
 | Static IR drop, tile share | 1% | 0.449% (estimate, typical-only memory power) | tile sign-off run (runs/second_pass.rst) |
-| Static IR drop, top share | 2% | 1.25% (8.7 mV) on VSS, 1.09% (7.6 mV) on VDD; met, down from 4.40% in the second pass | top sign-off run (runs/third_pass.rst); grid from runs/top_ir_study.rst |
-| Scan chains | 4 per tile, 8 at the top | 4 x 1,897 flops per tile, 8 of 8,215 to 8,217 flops at the top, every scan flop shifted through | `make scan-shift SCAN_LEVEL=tile`, `SCAN_LEVEL=top` on the final netlists (top: runs/third_pass.rst) |
-| Flat timing in eight contexts | met | FLAT TIMING FAIL on the top's own paths: -26.4 ps setup at SS (func); every tile context passes, setup +10.5 ps at SS, hold +18.0 ps at FF, top's own hold +3.7 ps at FF | `make -j2 flat-timing` (doc/budget_record.rst, section 5; runs/third_pass.rst) |
-| Sign-off at both levels | SIGNOFF PASS | tile SIGNOFF PASS (28 checks); top SIGNOFF FAIL (28 checks pass, slack fails: -26.4 ps at SS in the func mode; its pending row was added after the run began); the kit has no antenna rules | runs/third_pass.rst |
+| Static IR drop, top share | 2% | 1.25% (8.7 mV) on VSS, 1.09% (7.6 mV) on VDD; down from 4.40% in the second pass | top sign-off run (runs/setup_eco.rst, runs/third_pass.rst); grid from runs/top_ir_study.rst |
+| Scan chains | 4 per tile, 8 at the top | 4 x 1,897 flops per tile, 8 of 8,215 to 8,217 flops at the top, every scan flop shifted through | `make scan-shift SCAN_LEVEL=tile`, `SCAN_LEVEL=top` on the final netlists (top: runs/setup_eco.rst) |
+| Flat timing in eight contexts | met | FLAT TIMING PASS: every tile context setup +10.5 ps at SS, hold +18.0 ps at FF; top's own setup +9.4 ps at SS, hold +3.7 ps at FF | `make -j2 flat-timing` (doc/budget_record.rst, section 5; runs/setup_eco.rst) |
+| Sign-off at both levels | SIGNOFF PASS | tile SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks); the kit has no antenna rules | runs/second_pass.rst (tile), runs/setup_eco.rst (top) |
 
 Figures that rest on the memories' typical-only Liberty are estimates.
 
@@ -65,7 +68,7 @@ installed; the model and its case generator use the Python standard library.
 | `make synth-tile`, `make synth-top` | Synthesis of each level into `build/LEVEL/1_synth.v` |
 | `make place-tile`, `make place-top` | Floorplan, power grid, scan flops and placement |
 | `make abstract-tile` | The placed tile's LEF and its SS and FF Liberty views |
-| `make finish-tile views-tile`, `make finish-top` | Clock tree, routing, repair and cleanup routing (top), filler and GDS of each level, and the tile's hand-off views |
+| `make finish-tile views-tile`, `make finish-top` | Clock tree, routing, repair, cleanup routing and setup ECO (top), filler and GDS of each level, and the tile's hand-off views |
 | `make pictures` | Placement pictures of both levels and the finished top under `runs/` |
 | `make flat-timing` | Flat timing of both levels in OpenSTA, all eight contexts, SS and FF, func and shift |
 | `make flat-refuses-free-scan` | Shows flat timing refusing constraints that leave `scan_en` free in the func mode |

@@ -277,3 +277,11 @@ own wire estimates.
      -
      -
      -
+   * - make signoff THREADS=8 from a clean checkout of f1ee293, up to the top's repair stage (clean_checkout)
+     - 5 routing and ECO (top): every database byte for byte as recorded
+     -
+     -
+     -
+     -
+     -
+     -

@@ -28,7 +28,7 @@ ECO and final databases; final netlist;
 LEF; SS, TT and FF Liberty views
 Tile stage reports (cells, placement        identical
 timing, clock tree, routing, antennas)
-Top: synthesis netlist, and the            identical
+Top: synthesis netlist, and the             identical
 floorplan, placement, clock tree, both
 hold stages, routing and threshold-ECO
 databases, with their stage reports

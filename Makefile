@@ -61,10 +61,14 @@ SIGNOFF_CHECKS := \
   "slvt-top SLVT_TOP_NETLIST=build/chest_top/6_final.v" \
   "scan-shift SCAN_LEVEL=tile" "scan-shift SCAN_LEVEL=top"
 
+# SIGNOFF_FLAGS passes flags to both sign-off runs, such as --record to
+# renew runs/signoff.csv or --release for the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: build/chest_tile/6_final.gds views-tile build/chest_top/6_final.gds signoff/chest_top_bumps.toml
 	failed=""; \
-	$(SIGNOFF_RUN) signoff/chest_tile.toml || failed="$$failed chest_tile"; \
-	$(SIGNOFF_RUN) signoff/chest_top.toml || failed="$$failed chest_top"; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/chest_tile.toml || failed="$$failed chest_tile"; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/chest_top.toml || failed="$$failed chest_top"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
 	done; \

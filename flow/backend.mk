@@ -9,7 +9,8 @@ HANDOFF_VIEWS  := $(TILE_BUILD)/views
 
 # What a stage hashes into its stamp besides its input: its script, the
 # shared scripts, both modes' constraints and the tool.
-stage_inputs = sha256sum $(1) $(2) $(BACKEND_COMMON) $(3); openroad -version
+# A SPEF is hashed without its date line (scripts/hash_inputs.sh).
+stage_inputs = scripts/hash_inputs.sh $(1) $(2) $(BACKEND_COMMON) $(3); openroad -version
 
 TILE_CONSTRAINTS := $(wildcard constraints/chest_tile_*.sdc)
 TOP_CONSTRAINTS  := $(wildcard constraints/chest_top_*.sdc)

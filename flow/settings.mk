@@ -9,7 +9,9 @@
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR       := $(PLATFORM_DIR)/lef
-THREADS       ?= 4
+# The recorded builds ran at 8 threads, and the router's results depend on
+# the thread count: the default repeats them.
+THREADS       ?= 8
 
 export PLATFORM_DIR LIB_DIR LEF_DIR THREADS
 

@@ -29,3 +29,8 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "macro_area_um2"
 min = 3932
+
+# Outline fixed at RTL freeze: die 116.208 x 173.340 um from the 54% start
+[[goal]]
+figure = "die_area_um2"
+max = 20144

@@ -48,3 +48,8 @@ output_ns = [0.0, 1.000]
 [[goal]]
 figure = "bench_segment_cycles"
 max = 3300
+
+# Outline fixed at RTL freeze: die 304.776 x 709.560 um
+[[goal]]
+figure = "die_area_um2"
+max = 216257

@@ -76,15 +76,14 @@ installed; the model and its case generator use the Python standard library.
 | `make ir-shares` | IR drop of each level against its share, read from sign-off's reports |
 | `make signoff` | Every level to GDS, the whole sign-off, and the checks above |
 
-Stages rerun when the content of their inputs changes. Set `THREADS` to
-change the thread count (default 4). The recorded builds ran with
-`THREADS=8`, and the router's results depend on the thread count, so
-`make signoff THREADS=8` is the command that repeats them. `make signoff`
-has not yet run to its end from a clean checkout; at 8 threads it takes
-about five hours (tile 50 minutes, top two hours, sign-off of both levels
-and the checks two hours). A first part, from a clean checkout of f1ee293
-up to the top's repair stage, gave every database and view byte for byte
-as recorded, the SPEF's date line aside (runs/clean_checkout.rst).
+Stages rerun when the content of their inputs changes; a SPEF counts
+without its date line. `THREADS` sets the thread count (default 8, the
+count of the recorded builds), and the router's results depend on it, so a
+plain `make signoff` repeats them. At 8 threads it takes about five hours
+(tile 50 minutes, top two hours, sign-off of both levels and the checks
+two hours). A first part, from a clean checkout of f1ee293 up to the
+top's repair stage, gave every database and view byte for byte as
+recorded, the SPEF's date line aside (runs/clean_checkout.rst).
 
 ## Layout
 

@@ -181,7 +181,7 @@ period without a multicycle exception, because an ``axi_clk`` edge can
 follow a ``clk`` edge by one period. The clock gate sits at the root of the
 ``clk`` tree (Interface Datasheet, section 2.2). Uncertainty is 30 ps for
 setup and 10 ps for hold. Setup is signed off at SS (0.63 V, 100 C) and hold
-at SS and FF (0.77 V, 25 C).
+at SS and FF (0.77 V, 0 C).
 
 3.2 Modes
 ---------

@@ -12,6 +12,7 @@ include flow/settings.mk
 include flow/synth.mk
 include flow/pnr.mk
 include flow/backend.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 SIGNOFF_RUN := signoff run -j $(THREADS)

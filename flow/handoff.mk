@@ -1,0 +1,71 @@
+# ============================================================================
+# handoff.mk : hand-off views of both levels and their list
+# ============================================================================
+
+TOP_VIEWS     := $(TOP_BUILD)/views
+HANDOFF_LIST  := build/handoff.txt
+TOP_TILE_LIBS := $(foreach role,slow typical fast,$(HANDOFF_VIEWS)/chest_tile_$(role).lib)
+
+.PHONY: views-top handoff
+
+# ----------------------------------------------------------------------------
+# Tile views written beside others
+# ----------------------------------------------------------------------------
+
+# The tile's abstract session also writes its netlist, and each timing
+# session its corner's parasitics.
+$(HANDOFF_VIEWS)/chest_tile.v: $(HANDOFF_VIEWS)/chest_tile.lef
+	test -s $@ && touch $@
+
+$(HANDOFF_VIEWS)/chest_tile_slow.spef: $(HANDOFF_VIEWS)/chest_tile_slow.lib
+	test -s $@ && touch $@
+
+# ----------------------------------------------------------------------------
+# Top views
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/7_views.sha256: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_TILE_LIBS) FORCE
+	$(call content_stamp,$(call stage_inputs,$< $(TOP_BUILD)/6_final.spef $(TOP_TILE_LIBS) signoff/chest_top_bumps.toml,flow/top/7_views.tcl scripts/check_top_lef.tcl,$(TOP_CONSTRAINTS)))
+
+# The abstract is read back beside the kit's technology alone before it
+# counts as made.
+$(TOP_VIEWS)/chest_top.lef: $(TOP_BUILD)/7_views.sha256
+	VIEW=abstract $(call run_stage,$(TOP_BUILD)/7_views_abstract.log,flow/top/7_views.tcl)
+	CHECK_LEF=$@ $(OPENROAD) scripts/check_top_lef.tcl | tee $(TOP_BUILD)/7_views_lef_check.log | tail -n 3
+
+$(TOP_VIEWS)/chest_top.v: $(TOP_VIEWS)/chest_top.lef
+	test -s $@ && touch $@
+
+$(TOP_VIEWS)/chest_top_%.lib: $(TOP_BUILD)/7_views.sha256
+	VIEW=timing CORNER=$(VIEW_CORNER_$*) $(call run_stage,$(TOP_BUILD)/7_views_$*.log,flow/top/7_views.tcl)
+	cat $(TOP_VIEWS)/chest_top_$*.rpt
+
+# One set of extraction rules serves every corner.
+$(TOP_VIEWS)/chest_top_slow.spef: $(TOP_BUILD)/6_final.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_VIEWS)/chest_top_%.sdc: $(TOP_BUILD)/7_views.sha256
+	VIEW=sdc MODE=$* $(call run_stage,$(TOP_BUILD)/7_views_$*.log,flow/top/7_views.tcl)
+
+TOP_HANDOFF_FILES := $(TOP_VIEWS)/chest_top.lef $(TOP_VIEWS)/chest_top.v \
+                     $(foreach role,slow typical fast,$(TOP_VIEWS)/chest_top_$(role).lib) \
+                     $(TOP_VIEWS)/chest_top_slow.spef \
+                     $(TOP_VIEWS)/chest_top_func.sdc $(TOP_VIEWS)/chest_top_shift.sdc
+
+views-top: $(TOP_HANDOFF_FILES)
+
+# ----------------------------------------------------------------------------
+# Hand-off list
+# ----------------------------------------------------------------------------
+
+HANDOFF_ALL := $(TILE_BUILD)/6_final.gds $(HANDOFF_FILES) \
+               $(HANDOFF_VIEWS)/chest_tile.v $(HANDOFF_VIEWS)/chest_tile_slow.spef \
+               $(TOP_BUILD)/6_final.gds $(TOP_HANDOFF_FILES)
+
+$(HANDOFF_LIST): $(HANDOFF_ALL) scripts/handoff_list.sh
+	scripts/handoff_list.sh $(HANDOFF_ALL) >$@.tmp
+	mv $@.tmp $@
+
+handoff: $(HANDOFF_LIST)
+	cat $(HANDOFF_LIST)

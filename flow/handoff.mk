@@ -6,7 +6,7 @@ TOP_VIEWS     := $(TOP_BUILD)/views
 HANDOFF_LIST  := build/handoff.txt
 TOP_TILE_LIBS := $(foreach role,slow typical fast,$(HANDOFF_VIEWS)/chest_tile_$(role).lib)
 
-.PHONY: views-top handoff
+.PHONY: views-top handoff check-top-liberty
 
 # ----------------------------------------------------------------------------
 # Tile views written beside others
@@ -69,3 +69,38 @@ $(HANDOFF_LIST): $(HANDOFF_ALL) scripts/handoff_list.sh
 
 handoff: $(HANDOFF_LIST)
 	cat $(HANDOFF_LIST)
+
+# ----------------------------------------------------------------------------
+# Top timing model against the port budgets
+# ----------------------------------------------------------------------------
+
+# Setup and hold of every port at SS and at FF, each corner in a session of
+# its own. The comparison with sign-off reads the timing folder of a top
+# sign-off run; an empty SIGNOFF_TOP_TIMING leaves it out.
+LIBERTY_CHECK_DIR    ?= build/checks/top_liberty
+TOP_LIBERTY_SLOW     ?= $(TOP_VIEWS)/chest_top_slow.lib
+TOP_LIBERTY_FAST     ?= $(TOP_VIEWS)/chest_top_fast.lib
+TOP_ARRIVALS_SLOW    ?= $(TOP_VIEWS)/chest_top_slow.rpt
+TOP_ARRIVALS_FAST    ?= $(TOP_VIEWS)/chest_top_fast.rpt
+SIGNOFF_TOP_TIMING   ?= build/signoff/chest_top/timing
+
+check-top-liberty: $(TOP_LIBERTY_SLOW) $(TOP_LIBERTY_FAST)
+	mkdir -p $(LIBERTY_CHECK_DIR)
+	failed=0; \
+	for corner in SS FF; do \
+	  if [ $$corner = SS ]; then lib=$(TOP_LIBERTY_SLOW); arrivals=$(TOP_ARRIVALS_SLOW); \
+	  else lib=$(TOP_LIBERTY_FAST); arrivals=$(TOP_ARRIVALS_FAST); fi; \
+	  signoff=$(if $(SIGNOFF_TOP_TIMING),$(SIGNOFF_TOP_TIMING)/func/$$corner); \
+	  CHECK_CORNER=$$corner CHECK_LIB=$$lib CHECK_ARRIVALS=$$arrivals CHECK_SIGNOFF=$$signoff \
+	  CHECK_REPORT=$(LIBERTY_CHECK_DIR)/$$corner.rpt \
+	    sta -no_init -no_splash -threads 2 -exit scripts/check_top_liberty.tcl \
+	    >$(LIBERTY_CHECK_DIR)/$$corner.log 2>&1 || failed=1; \
+	  sed -n '/^Worst slack of each group/,$$p' $(LIBERTY_CHECK_DIR)/$$corner.rpt; \
+	  if ! tail -n 1 $(LIBERTY_CHECK_DIR)/$$corner.rpt | grep -q '^LIBERTY CHECK PASS'; then \
+	    failed=1; \
+	    tail -n 1 $(LIBERTY_CHECK_DIR)/$$corner.rpt | grep -q '^LIBERTY CHECK FAIL' \
+	      || { tail -n 5 $(LIBERTY_CHECK_DIR)/$$corner.log; echo "LIBERTY CHECK FAIL: $$corner stopped"; }; \
+	  fi; \
+	  echo; \
+	done; \
+	if [ $$failed = 0 ]; then echo "LIBERTY CHECK PASS at SS and FF"; else echo "LIBERTY CHECK FAIL"; exit 1; fi

@@ -176,6 +176,10 @@ set_propagated_clock [get_clocks clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]
 
+# Outputs carry the load of the block's own constraints. Their driving
+# cell is already in the view's arcs.
+set_load 4 [all_outputs]
+
 # The chip sees an input budget of b as b plus the mean arrival after the
 # edge at the clock pin, and an output budget as b less it.
 set covered {}

@@ -158,6 +158,13 @@ if {$view eq "timing"} {
     }
   }
 
+  # Each output's table is built on the arrival that the session finds,
+  # which already held the constraints' 4 fF load, so that the view counted
+  # it twice (14.5 ps at SS). The load is left out, and the table adds the
+  # chip's own.
+  rename set_load sdc_set_load
+  proc set_load {args} {}
+
   # write_timing_model ties each arc to a clock defined on a port, and
   # axi_clk is defined on its clock gate's output, so every s_axi_* port
   # came out without an arc. axi_clk is therefore removed before the model

@@ -285,3 +285,11 @@ own wire estimates.
      -
      -
      -
+   * - chest_top hand-off views and their Liberty check, on the setup ECO's final top (top_views)
+     - 7 views: LEF CHECK PASS, LIBERTY CHECK PASS at SS and FF
+     - +98.3 (worst port, SS view)
+     -
+     - +56.4 (worst port, FF view)
+     -
+     -
+     -

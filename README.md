@@ -69,6 +69,8 @@ installed; the model and its case generator use the Python standard library.
 | `make place-tile`, `make place-top` | Floorplan, power grid, scan flops and placement |
 | `make abstract-tile` | The placed tile's LEF and its SS and FF Liberty views |
 | `make finish-tile views-tile`, `make finish-top` | Clock tree, routing, repair, cleanup routing and setup ECO (top), filler and GDS of each level, and the tile's hand-off views |
+| `make handoff` | Every hand-off view and the GDS of both levels from the final databases, and the list of them in `build/handoff.txt` |
+| `make check-top-liberty` | The top's SS and FF Liberty views against the Interface Datasheet's port budgets, beside sign-off's slack of the same ports |
 | `make pictures` | Placement pictures of both levels and the finished top under `runs/` |
 | `make flat-timing` | Flat timing of both levels in OpenSTA, all eight contexts, SS and FF, func and shift |
 | `make flat-refuses-free-scan` | Shows flat timing refusing constraints that leave `scan_en` free in the func mode |
@@ -84,6 +86,24 @@ plain `make signoff` repeats them. At 8 threads it takes about five hours
 two hours). A first part, from a clean checkout of f1ee293 up to the
 top's repair stage, gave every database and view byte for byte as
 recorded, the SPEF's date line aside (runs/clean_checkout.rst).
+
+## Hand-off list
+
+`make handoff` builds the following files from the final databases and
+lists them with their sizes and hashes in `build/handoff.txt`. The kit has
+one set of extraction rules, so one SPEF of each level serves every corner.
+
+| View | `chest_tile` | `chest_top` | Target |
+|---|---|---|---|
+| Database | `build/chest_tile/6_final.odb` | `build/chest_top/6_final.odb` | `finish-tile`, `finish-top` |
+| GDS | `build/chest_tile/6_final.gds` | `build/chest_top/6_final.gds`, tiles merged | `finish-tile`, `finish-top` |
+| LEF | `build/chest_tile/views/chest_tile.lef` | `build/chest_top/views/chest_top.lef` | `views-tile`, `views-top` |
+| Liberty SS, TT, FF | `build/chest_tile/views/chest_tile_{slow,typical,fast}.lib` | `build/chest_top/views/chest_top_{slow,typical,fast}.lib` | `views-tile`, `views-top` |
+| Netlist | `build/chest_tile/views/chest_tile.v` | `build/chest_top/views/chest_top.v` | `views-tile`, `views-top` |
+| SPEF | `build/chest_tile/views/chest_tile_slow.spef` | `build/chest_top/views/chest_top_slow.spef` | `views-tile`, `views-top` |
+| SDC, func and shift | `build/chest_tile/views/chest_tile_{func,shift}.sdc` | `build/chest_top/views/chest_top_{func,shift}.sdc` | `views-tile`, `views-top` |
+
+The top's views and their limits are described in runs/top_views.rst.
 
 ## Layout
 

@@ -158,22 +158,16 @@ if {$view eq "timing"} {
     }
   }
 
-  # Each output's table is built on the arrival that the session finds,
-  # which already held the constraints' 4 fF load, so that the view counted
-  # it twice (14.5 ps at SS). The load is left out, and the table adds the
-  # chip's own.
+  # The model's output tables already held the constraints' 4 fF load and
+  # counted it twice (14.5 ps at SS), so the load is left out.
   rename set_load sdc_set_load
   proc set_load {args} {}
 
-  # write_timing_model ties each arc to a clock defined on a port, and
-  # axi_clk is defined on its clock gate's output, so every s_axi_* port
-  # came out without an arc. axi_clk is therefore removed before the model
-  # is written, and clk then reaches the AXI4-Lite registers through the
-  # gate: margins and clock-to-output delays count from the clock edge, so
-  # they are the same. The model sets every port delay aside, and the
-  # budgets on axi_clk are left out when the constraints are read, because
-  # OpenSTA can crash after an input delay with a reference pin is deleted
-  # with its clock.
+  # write_timing_model ties arcs only to clocks on ports, and left every
+  # s_axi_* port without one while axi_clk sat on its gate's output. axi_clk
+  # is deleted before the model is written, so that clk reaches those
+  # registers through the gate. Its budgets are dropped on reading, because
+  # OpenSTA can crash after an input delay with a reference pin is deleted.
   rename set_input_delay  sdc_set_input_delay
   rename set_output_delay sdc_set_output_delay
   proc on_axi_clk {words} {

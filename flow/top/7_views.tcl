@@ -110,7 +110,7 @@ if {$view eq "abstract"} {
       utl::error FLW 44 "The abstract has no pin $net_name."
     }
   }
-  set note "  # VDD and VSS: their M9 straps, and a port of class BUMP at each bump\n  # site (Integration Notes, section 8), drawn as a square of the strap width.\n"
+  set note "  # VDD and VSS: their M9 straps, and a port of class BUMP at each bump\n  # site (Integration Notes, section 3.1), drawn as a square of the strap width.\n"
   regsub "\n  PIN VSS\n" $lef "\n$note  PIN VSS\n" lef
 
   set channel [open $views_dir/chest_top.lef w]

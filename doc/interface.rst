@@ -237,6 +237,11 @@ order in which their blocks arrived. With an idle collector, the first beat
 of a segment appears at ``det_valid`` at most five cycles after the first
 link beat is captured in the tile's output register.
 
+A tile sends one link beat a cycle, and the collector packs two into each
+``det_data`` beat. While ``det_ready`` stays high, the beats of a segment
+therefore follow one every two cycles, and the last beat is transferred at
+most 126 cycles after the first.
+
 5. Processing
 =============
 

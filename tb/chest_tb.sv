@@ -19,6 +19,7 @@ module chest_tb;
   localparam int          BLOCK_BEATS    = 128;
   localparam int          SEGMENT_BEATS  = 64;
   localparam int          SEGMENT_CYCLES = 3300;
+  localparam int          SEGMENT_SPAN   = 2 * (SEGMENT_BEATS - 1);
   localparam int          START_WAIT     = 32;
   localparam int          RESET_CYCLES   = 16;
   localparam int          SETTLE_CYCLES  = 16;
@@ -212,6 +213,9 @@ module chest_tb;
   int           det_tile           = -1;
   int           det_beat           = 0;
   int           det_segment        = 0;
+  longint       det_first_cycle    = 0;
+  bit           det_stalled        = 0;
+  int           full_rate_segments = 0;
   bit           block_open         = 0;
   int           block_beats        = 0;
   bit           last_block_cut     = 0;
@@ -516,6 +520,8 @@ module chest_tb;
       antenna     = int'(exp_line[det_segment * SEGMENT_BEATS][261:256]);
       antenna_leaving[antenna]++;
       segment_start[segments_received] = edge_number - first_block_cycle;
+      det_first_cycle = edge_number;
+      det_stalled     = 0;
     end
 
     want = exp_line[det_segment * SEGMENT_BEATS + det_beat][303:0];
@@ -529,6 +535,17 @@ module chest_tb;
     if (det_beat == SEGMENT_BEATS) begin
       user    = want[302:256];
       antenna = int'(user[5:0]);
+
+      // The tile sends one link beat a cycle and the collector packs two
+      // into each beat, so a segment that det_ready never held back ends at
+      // most SEGMENT_SPAN cycles after its first beat.
+      if (!det_stalled) begin
+        full_rate_segments++;
+        if (edge_number - det_first_cycle > longint'(SEGMENT_SPAN)) begin
+          fail($sformatf("segment of tile %0d took %0d cycles from its first beat to its last with det_ready high, limit %0d",
+                         det_tile, edge_number - det_first_cycle, SEGMENT_SPAN));
+        end
+      end
       queue_head[det_tile]++;
       tile_segments[det_tile]++;
       segments_received++;
@@ -606,6 +623,9 @@ module chest_tb;
     // transfers at the coming edge
     if (core_seen) begin
       track_offer(edge_number);
+    end
+    if (det_tile >= 0 && !det_ready) begin
+      det_stalled = 1;
     end
     pilot_fired = rst_n && pilot_valid && pilot_ready && core_seen;
     det_fired   = rst_n && det_valid && det_ready && core_seen;
@@ -756,6 +776,7 @@ module chest_tb;
     lines_played       = 0;
     det_tile           = -1;
     det_beat           = 0;
+    det_stalled        = 0;
     block_open         = 0;
     block_beats        = 0;
     last_block_cut     = 0;
@@ -1281,8 +1302,15 @@ module chest_tb;
     reg_read(REG_CLEAR1, value);
     check_pending(REG_CLEAR1, value);
     reg_expect(REG_ID);
+    if (det_mode == 0 && full_rate_segments == 0) begin
+      fail("no segment left with det_ready high throughout, so the drain rate went unchecked");
+    end
     $display("case %s: %0d segments checked, %0d flagged, longest block-start wait %0d cycles",
              case_name, segments_received, errors_received, start_wait_max);
+    if (full_rate_segments > 0) begin
+      $display("case %s: %0d segments of the run never held back, each out within %0d cycles",
+               case_name, full_rate_segments, SEGMENT_SPAN);
+    end
   endtask
 
   // ==========================================================================

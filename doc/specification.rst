@@ -192,6 +192,23 @@ port ``clk``. ``test_mode`` drives the
 test enable of every clock gate, so in the shift mode every flop, those
 behind ``axi_clk`` included, shifts on ``scan_clk``.
 
+The design has 17 clock gates, listed in the following table. In the func
+mode a gated branch passes no rising edge of ``clk`` whose enable was low
+in the low phase before it.
+
+======================================  ======  ==============================
+Gate                                    Count   Enable
+======================================  ======  ==============================
+``clock_divider.u_clock_gate``          1       ``axi_clk_en``
+``fft_engine.u_clock_gate``             8       The engine is busy
+``tap_threshold.u_mask_gate``           8       Mask fill, widening or a row
+                                                write
+======================================  ======  ==============================
+
+The registers behind a tile's gates are used only under valid bits or
+conditions kept on the free-running ``clk``, so a gate that stays open costs
+power but changes no port of the tile in any run of the testbench.
+
 3.3 Resets
 ----------
 

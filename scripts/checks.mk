@@ -46,7 +46,7 @@ latency:
 	rm -f $(CHECKS_DIR)/latency_obj/latency_tb
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module latency_tb \
 	  -Mdir $(CHECKS_DIR)/latency_obj -o latency_tb \
-	  $(CHECKS_MODELS) $(CHECKS_RTL) tests/latency/latency_tb.sv >$(CHECKS_DIR)/latency_build.log 2>&1 \
+	  $(CHECKS_MODELS) $(CHECKS_RTL) tb/clock_gate_check.sv tests/latency/latency_tb.sv >$(CHECKS_DIR)/latency_build.log 2>&1 \
 	  || { grep -m 20 '%Error' $(CHECKS_DIR)/latency_build.log; echo "LATENCY FAIL: verilator did not build"; exit 1; }
 	: >$(CHECKS_DIR)/latency.log
 	for name in $(LATENCY_CASES); do \
@@ -56,7 +56,9 @@ latency:
 	    >$(CHECKS_DIR)/latency_$$name.log 2>&1 || status=$$?; \
 	  cat $(CHECKS_DIR)/latency_$$name.log >>$(CHECKS_DIR)/latency.log; \
 	  sed -n '/^block /,/^LATENCY/p' $(CHECKS_DIR)/latency_$$name.log; \
-	  if [ $$status -ne 0 ] || ! grep -q '^LATENCY PASS' $(CHECKS_DIR)/latency_$$name.log; then \
+	  grep '^GATE' $(CHECKS_DIR)/latency_$$name.log || true; \
+	  if [ $$status -ne 0 ] || ! grep -q '^LATENCY PASS' $(CHECKS_DIR)/latency_$$name.log \
+	     || ! grep -q '^GATE PASS' $(CHECKS_DIR)/latency_$$name.log; then \
 	    grep 'LATENCY FAIL' $(CHECKS_DIR)/latency_$$name.log || echo "LATENCY FAIL: case $$name stopped ($$status)"; \
 	    exit 1; \
 	  fi; \

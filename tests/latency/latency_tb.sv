@@ -144,6 +144,20 @@ module latency_tb;
   assign out_ready[7] = dut.u_tile_7.out_ready;
 
   // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  bind clock_gate clock_gate_check u_gate_check (
+    .clk       (clk),
+    .enable    (enable),
+    .gated_clk (gated_clk)
+  );
+
+  initial begin
+    clock_gate_check_pkg::func_mode = 1'b1;
+  end
+
+  // ==========================================================================
   // Clocks and AXI4-Lite
   // ==========================================================================
 
@@ -592,6 +606,15 @@ module latency_tb;
       $fatal(1);
     end
     $display("LATENCY PASS: %0d blocks in %0d cycles", blocks_sent, cycle);
+
+    // every gate must have been closed for the gate check to mean anything
+    if (clock_gate_check_pkg::gates == 0 || clock_gate_check_pkg::closed != clock_gate_check_pkg::gates) begin
+      $display("GATE FAIL: %0d of %0d clock gates seen closed", clock_gate_check_pkg::closed,
+               clock_gate_check_pkg::gates);
+      $fatal(1);
+    end
+    $display("GATE PASS: %0d clock gates passed no edge in %0d closed cycles", clock_gate_check_pkg::gates,
+             clock_gate_check_pkg::closed_edges);
     $finish;
   endtask
 

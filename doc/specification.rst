@@ -730,22 +730,50 @@ sends and collects, and the model's expected outputs are at the top's
 ports. The tile's own harness is used for measurements only and is not part
 of the deliverable.
 
-The following table gives the figures measured by sign-off on the testbench.
+The following table gives the figures measured by sign-off on the testbench
+and the RTL of the signed-off design (run record Test Gaps). Coverage is
+from the test list at e3e522f, and the mutants from runs of the top and the
+tile on the testbench of 2c08e12.
 
-=========================================  ============  ==========
-Measure                                    Measured      Bar
-=========================================  ============  ==========
-Line coverage                              99.7%         90%
-Branch coverage                            99.5%         90%
-Mutants caught, all modules                26 of 30      26 of 30
-Mutants caught, control logic              20 of 20      14 of 20
-=========================================  ============  ==========
+=========================================  ==========  ==========  ==========
+Measure                                    Top run     Tile run    Bar
+=========================================  ==========  ==========  ==========
+Line coverage                              99.7%                   90%
+Branch coverage                            99.5%                   90%
+Mutants caught, all modules                27 of 30    29 of 30    26 of 30
+Mutants caught, control logic              20 of 20    18 of 20    14 of 20
+=========================================  ==========  ==========  ==========
 
-Four mutants survive. The saturation constant of the last inverse pass's
-half difference is never reached, because that pass's inputs are sums that
-the window keeps below full scale. An inverted bit of the transmitter's
-queue count only slows a drain. A lost reset of the mask write enable adds
-one row write in the first reset cycle, which every later segment
-overwrites. A clock gate's test pin held high leaves the function unchanged.
+The drain-rate check of the testbench catches the mutant that inverts a bit
+of the transmitter's queue count, which had survived the top run because it
+only slows a drain. Three mutants survive in each run, a clock gate's test
+pin in both, for the reasons given below.
+
+- The saturation constant of the last inverse pass's half difference (top)
+  is never reached, because that pass's inputs are sums that the window
+  keeps below full scale.
+- A lost reset of the mask write enable (top) adds one row write in the
+  first reset cycle, which every later segment overwrites.
+- A clock gate's test pin held high (top and tile) leaves the gated clock
+  running. The registers behind the gate are used only under conditions on
+  the free-running clock (section 3.2), so no run shows it at a port. The
+  testbench sees only the ports, and sign-off simulates its mutants as a
+  flattened netlist with no gate left to observe. The clock gate check of
+  the latency script (Own Checks, section 2) observes every gate and stops
+  on this fault.
+- The refill bit of a bank stuck at 0 in the receiver's choice of bank
+  (tile) lets a draining bank that is being refilled count as open. The bit
+  is set only while the receiver loads a block into that bank, and the
+  receiver chooses its next bank only after that block's last beat, when
+  the drain has released the bank and cleared the bit, so by the RTL no
+  input shows it.
+- An inverted valid in the end-of-update test of ``profile_unit`` (tile)
+  ends the update at the end of each threshold sweep instead of at its last
+  write. Read from the RTL, a clear of that antenna applied between two
+  threshold sweeps of its segment is then undone at the next sweep, which a
+  test can see. No run writes a clear in that window, because the
+  testbench writes each clear only once the antenna's earlier blocks have
+  begun to leave, so this survivor marks a missing test.
+
 The runs that cover each design review finding and their
 results are listed in the Design Review Record.

@@ -285,3 +285,11 @@ own wire estimates.
      -
      -
      -
+   * - scripts/run_tests.sh THREADS=3 at e3e522f, tile placement of the test list, flow's estimate (test_gaps)
+     - 3 placement
+     - +36.5
+     - 0
+     -
+     -
+     -
+     -

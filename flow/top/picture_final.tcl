@@ -1,11 +1,13 @@
 # ============================================================================
-# picture_final.tcl : finished chest_top, wires and supply mesh
+# picture_final.tcl : finished chest_top, tiles and spine wiring
 # ============================================================================
 
 read_db $::env(ODB)
 
-# Everything shows: the M8 and M9 mesh over the die, the M7 straps over the
-# tiles, and the spine's cells and wires.
+# The supply mesh is hidden, since over the whole die it covers the tiles
+# and the spine's wiring.
 save_image -width 1600 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
   -display_option {Misc/Scale\ bar true} \
   $::env(PICTURE)

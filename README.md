@@ -22,7 +22,7 @@ swapped 467 cells on the `det_ready` paths to SLVT, which mended the
 Flat timing passes in all eight tile contexts and on the top's own paths.
 `signoff/pending` is empty.
 
-![Finished top: M8 and M9 mesh over the tiles and the spine](runs/chest_top_final.png)
+![Finished top: eight tiles either side of the routed spine, supply mesh hidden](runs/chest_top_final.png)
 
 ## Targets
 

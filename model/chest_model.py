@@ -26,7 +26,8 @@ HEADER_MASK    = (1 << 30) - 1
 LINE_DIGITS    = 80
 
 TileConfig = namedtuple("TileConfig", "thr shift neighbours passes")
-InBeat     = namedtuple("InBeat", "data user first last gap sync clear")
+InBeat     = namedtuple("InBeat", "data user first last gap sync clear passes_clear",
+                        defaults=(0,))
 Block      = namedtuple("Block", "header beats flagged")
 Segment    = namedtuple("Segment", "tile antenna header flagged floor estimates lines")
 
@@ -455,9 +456,16 @@ def run_segments(case, trace=None):
     framer = Framer()
     segments = []
 
+    clear_after = set()
+
     for beat in case.beats:
         if beat.clear:
             profiles[beat.user & 0x3F].clear()
+
+        # A clear in the threshold passes follows the block's update, so it
+        # acts as a clear between this block and the next of its antenna.
+        if beat.passes_clear:
+            clear_after.add(beat.user & 0x3F)
 
         for block in framer.offer(beat.data, beat.user, beat.first, beat.last):
             antenna = block.header & 0x3F
@@ -465,6 +473,9 @@ def run_segments(case, trace=None):
             block_trace = {} if trace is not None else None
             estimates, floor_code = tile_process(samples, profiles[antenna], cfg,
                                                  block.flagged, block_trace)
+            if antenna in clear_after:
+                profiles[antenna].clear()
+                clear_after.discard(antenna)
             if trace is not None:
                 block_trace["samples"] = samples
                 trace.append(block_trace)
@@ -492,7 +503,8 @@ def pack_in_beat(beat):
             | (int(beat.last) << 287)
             | ((beat.gap & 0xFF) << 288)
             | (int(beat.sync) << 296)
-            | (int(beat.clear) << 297))
+            | (int(beat.clear) << 297)
+            | (int(beat.passes_clear) << 298))
 
 
 def unpack_in_beat(value):
@@ -502,7 +514,8 @@ def unpack_in_beat(value):
                   last=(value >> 287) & 1,
                   gap=(value >> 288) & 0xFF,
                   sync=(value >> 296) & 1,
-                  clear=(value >> 297) & 1)
+                  clear=(value >> 297) & 1,
+                  passes_clear=(value >> 298) & 1)
 
 
 def read_hex(path):

@@ -142,7 +142,7 @@ def pack_res(res):
     return words
 
 
-def block_beats(res, header, gap=0, sync=False, clear=False):
+def block_beats(res, header, gap=0, sync=False, clear=False, passes_clear=False):
     beats = []
     for index, word in enumerate(pack_res(res)):
         beats.append(model.InBeat(data=word,
@@ -151,7 +151,8 @@ def block_beats(res, header, gap=0, sync=False, clear=False):
                                   last=int(index == model.BLOCK_BEATS - 1),
                                   gap=gap if index == 0 else 0,
                                   sync=int(sync and index == 0),
-                                  clear=int(clear and index == 0)))
+                                  clear=int(clear and index == 0),
+                                  passes_clear=int(passes_clear and index == 0)))
     return beats
 
 
@@ -160,12 +161,13 @@ def noise_for(amplitude, snr_db):
 
 
 def single_port_block(rng, channel, antenna, amplitude, snr_db, nid0, nid1,
-                      slot=0, symbol=2, first_re=0, gap=0, sync=False, clear=False):
+                      slot=0, symbol=2, first_re=0, gap=0, sync=False, clear=False,
+                      passes_clear=False):
     layer = Layer(channel, amplitude, occ=0, n_scid=0)
     res = pilot_res([layer], 0, first_re, BLOCK_RES, noise_for(amplitude, snr_db),
                     rng, nid0, nid1, slot, symbol)
     header = model.make_header(antenna, slot=slot, symbol=symbol, first_re=first_re)
-    return block_beats(res, header, gap=gap, sync=sync, clear=clear)
+    return block_beats(res, header, gap=gap, sync=sync, clear=clear, passes_clear=passes_clear)
 
 
 def true_tap_noise(noise_power):
@@ -396,6 +398,22 @@ def case_clear():
     return model.Case(nid0, nid1, DEFAULT_CFG, beats)
 
 
+# Antenna 13 (tile 5, behind the station) gets four blocks, each after the
+# one before has left. The clear is written while the second block is in
+# its threshold passes, so the third must start from a plain write.
+def case_clear_passes():
+    rng = random.Random(118)
+    nid0, nid1 = 90, 91
+    channel = Channel(rng, offset_taps=1.5)
+    beats = []
+    for number in range(4):
+        channel.redraw(rng)
+        beats += single_port_block(rng, channel, 13, 4000.0, 15.0, nid0, nid1,
+                                   slot=number, symbol=2, gap=2, sync=(number > 0),
+                                   passes_clear=(number == 1))
+    return model.Case(nid0, nid1, DEFAULT_CFG, beats)
+
+
 def case_small():
     rng = random.Random(110)
     nid0, nid1 = 5, 6
@@ -486,6 +504,7 @@ CASES = (
     ("fullscale",        case_fullscale),
     ("carrier_edge",     case_carrier_edge),
     ("clear",            case_clear),
+    ("clear_passes",     case_clear_passes),
     ("small",            case_small),
     ("first_re",         case_first_re),
     ("profile_slow",     case_profile_slow),
@@ -500,16 +519,33 @@ CASES = (
 # ============================================================================
 
 def check_markers(name, case):
-    """sync and clear must sit on a beat that starts a block with none open."""
+    """sync and the clears must sit on a beat that starts a block with none open."""
     framer = model.Framer()
     for beat in case.beats:
-        if (beat.sync or beat.clear) and (framer.is_open() or not beat.first):
+        if (beat.sync or beat.clear or beat.passes_clear) and (framer.is_open() or not beat.first):
             raise ValueError("%s: sync or clear on a beat inside a block" % name)
-        if beat.clear and not beat.sync:
+        if (beat.clear or beat.passes_clear) and not beat.sync:
             raise ValueError("%s: clear without sync" % name)
         framer.offer(beat.data, beat.user, beat.first, beat.last)
     if framer.is_open():
         raise ValueError("%s: the last block is left open" % name)
+
+
+def check_passes_clear(name, case, segments):
+    """A clear in the passes must change the next segment of its antenna."""
+    if not any(beat.passes_clear for beat in case.beats):
+        return
+    if model.tile_config(case.tilecfg).passes < 2:
+        raise ValueError("%s: a clear in the passes needs at least two passes" % name)
+    unmarked = model.Case(case.nid0, case.nid1, case.tilecfg,
+                          [beat._replace(passes_clear=0) for beat in case.beats])
+    without = model.run_segments(unmarked)
+    marked = [beat.user & 0x3F for beat in case.beats if beat.passes_clear]
+    for antenna in marked:
+        numbers = [n for n, segment in enumerate(segments) if segment.antenna == antenna]
+        changed = [n for n in numbers if segments[n].lines != without[n].lines]
+        if not changed or segments[changed[0]].floor == without[changed[0]].floor:
+            raise ValueError("%s: the clear of antenna %d changes no floor" % (name, antenna))
 
 
 def main(arguments):
@@ -519,6 +555,7 @@ def main(arguments):
         case = build()
         check_markers(name, case)
         segments = model.run_segments(case)
+        check_passes_clear(name, case, segments)
         lines = [line for segment in segments for line in segment.lines]
         started = sum(beat.first for beat in case.beats)
         flagged = sum(segment.flagged for segment in segments)

@@ -29,10 +29,18 @@ module chest_tb;
   localparam int          SWEEP_POINTS   = 22;
   localparam int          SWEEP_STEP     = 150;
   localparam int          CLEAR_LIMIT    = 20000;
+  localparam int          INVERSE_CYCLES = 25 + 1233;
+  localparam int          PASS_CYCLES    = 162;
+  localparam int          SWEEP_CYCLES   = 128;
+  localparam int          FORWARD_CYCLES = 19 + 1233 + 25;
   localparam int          STALL_LIMIT    = 40000;
   localparam longint      CYCLE_LIMIT    = 400000;
   localparam longint      NEVER          = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam realtime     DRIVE_DELAY    = 0.05ns;
+
+  localparam int          PASSES_CLEAR_IDLE     = 0;
+  localparam int          PASSES_CLEAR_WRITING  = 1;
+  localparam int          PASSES_CLEAR_CHECKING = 2;
 
   localparam logic [31:0] ID_VALUE       = 32'h4348_0100;
   localparam logic [31:0] TILECFG_RESET  = 32'h0003_1440;
@@ -189,6 +197,7 @@ module chest_tb;
   int           tile_queue [0:7][0:SEGMENT_DEPTH-1];
   int           queue_length [0:7];
   int           case_blocks  [0:63];
+  int           case_passes_clears = 0;
 
   // ==========================================================================
   // Traffic state since the last rst_n
@@ -204,6 +213,7 @@ module chest_tb;
   int           tile_segments   [0:7];
   int           antenna_blocks  [0:63];
   int           antenna_leaving [0:63];
+  longint       antenna_leave_cycle [0:63];
   int           tag_count       [0:63];
   logic [29:0]  tag_seen        [0:63][0:TAG_DEPTH-1];
   longint       block_start_cycle [0:7][0:HISTORY_DEPTH-1];
@@ -220,6 +230,7 @@ module chest_tb;
   int           block_beats        = 0;
   bit           last_block_cut     = 0;
   bit           last_block_free    = 1;
+  longint       block_end_cycle    = 0;
   int           pad_left           = 0;
   int           group_start_blocks = 0;
   longint       last_input_cycle   = 0;
@@ -267,6 +278,10 @@ module chest_tb;
   longint       tail_from          = NEVER;
   bit           tail_pending       = 0;
   int           tail_stalls        = 0;
+  int           passes_clear_state = PASSES_CLEAR_IDLE;
+  int           passes_clear_antenna;
+  int           passes_clear_block;
+  int           passes_clears_done = 0;
 
   // register file as written
   logic [31:0]  reg_ctrl           = 0;
@@ -490,13 +505,15 @@ module chest_tb;
       block_open      = !pilot_last;
       block_beats     = 1;
       if (pilot_last) begin
-        pad_left = BLOCK_BEATS - 1;
+        pad_left        = BLOCK_BEATS - 1;
+        block_end_cycle = edge_number;
       end
     end else if (block_open) begin
       block_beats++;
       if (pilot_last || block_beats == BLOCK_BEATS) begin
-        block_open = 0;
-        pad_left   = BLOCK_BEATS - block_beats;
+        block_open      = 0;
+        pad_left        = BLOCK_BEATS - block_beats;
+        block_end_cycle = edge_number;
       end
     end
   endfunction
@@ -519,6 +536,7 @@ module chest_tb;
       det_segment = tile_queue[det_tile][queue_head[det_tile]];
       antenna     = int'(exp_line[det_segment * SEGMENT_BEATS][261:256]);
       antenna_leaving[antenna]++;
+      antenna_leave_cycle[antenna] = edge_number;
       segment_start[segments_received] = edge_number - first_block_cycle;
       det_first_cycle = edge_number;
       det_stalled     = 0;
@@ -717,7 +735,7 @@ module chest_tb;
     end
     $readmemh({folder, "/in.hex"}, in_line);
     $readmemh({folder, "/exp.hex"}, exp_line);
-    if (in_line[in_count] != '1 || in_line[in_count - 1][319:298] != 0) begin
+    if (in_line[in_count] != '1 || in_line[in_count - 1][319:299] != 0) begin
       fail($sformatf("%s/in.hex does not hold exactly %0d lines", folder, in_count));
     end
     if (exp_line[exp_count] != '1 || exp_line[exp_count - 1][319:304] != 0) begin
@@ -725,18 +743,21 @@ module chest_tb;
     end
 
     // input lines
-    firsts = 0;
+    firsts             = 0;
+    case_passes_clears = 0;
+    passes_clears_done = 0;
     for (int antenna = 0; antenna < 64; antenna++) begin
       case_blocks[antenna] = 0;
     end
     for (int index = 0; index < in_count; index++) begin
-      if (in_line[index][319:298] != 0) begin
+      if (in_line[index][319:299] != 0) begin
         fail($sformatf("%s/in.hex line %0d has reserved bits set", folder, index + 1));
       end
       if (in_line[index][286]) begin
         firsts++;
         case_blocks[in_line[index][261:256]]++;
       end
+      case_passes_clears += int'(in_line[index][298]);
     end
 
     // expected segments, queued per tile
@@ -786,6 +807,7 @@ module chest_tb;
     offer_active       = 0;
     det_hold           = 0;
     clear_outstanding  = 0;
+    passes_clear_state = PASSES_CLEAR_IDLE;
     last_progress      = cycle;
     last_input_cycle   = cycle;
     last_output_cycle  = cycle;
@@ -1219,6 +1241,14 @@ module chest_tb;
           return;
         end
       end
+
+      // no block starts while a clear is timed into the passes
+      while (line[286] && passes_clear_state == PASSES_CLEAR_WRITING) begin
+        step();
+        if (play_abort) begin
+          return;
+        end
+      end
       if (line[297]) begin
         clear_before(int'(line[261:256]));
         if (play_abort) begin
@@ -1230,6 +1260,17 @@ module chest_tb;
         if (play_abort) begin
           return;
         end
+      end
+      if (line[298]) begin
+        while (passes_clear_state != PASSES_CLEAR_IDLE) begin
+          step();
+          if (play_abort) begin
+            return;
+          end
+        end
+        passes_clear_antenna = int'(line[261:256]);
+        passes_clear_block   = blocks_started + 1;
+        passes_clear_state   = PASSES_CLEAR_WRITING;
       end
 
       pilot_data  = line[255:0];
@@ -1277,8 +1318,12 @@ module chest_tb;
 
   task automatic finish_case_body();
     logic [31:0] value;
-    while (segments_received < segment_total) begin
+    while (segments_received < segment_total || passes_clear_state != PASSES_CLEAR_IDLE) begin
       step();
+    end
+    if (passes_clears_done != case_passes_clears) begin
+      fail($sformatf("%0d of %0d clears in the threshold passes were judged", passes_clears_done,
+                     case_passes_clears));
     end
     if (check_group_latency) begin
       check_group();
@@ -1390,6 +1435,94 @@ module chest_tb;
       antenna = $urandom_range(0, 63);
       if (clear_noise && case_blocks[antenna] <= 1 && !clear_outstanding[antenna]) begin
         clear_antenna(antenna);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Clear in the threshold passes
+  // ==========================================================================
+
+  // The marked block is sent alone, and the clear of its antenna is written
+  // one sweep before the earliest end of the block's threshold passes,
+  // counted from its last beat with the step times of a lone segment. The
+  // clear is applied inside the passes when its pending bit reads 0 before
+  // that earliest end, and when it was written after the latest end of the
+  // profile update. The update ends before the second pass starts, so the
+  // later passes, the widening, the forward DFT and the unwindow all lie
+  // between it and the segment's first beat.
+  task automatic clear_in_passes();
+    int          antenna;
+    int          passes;
+    int          number;
+    int          epoch;
+    longint      block_end;
+    longint      passes_end;
+    longint      update_lead;
+    longint      written;
+    longint      applied;
+    logic [7:0]  address;
+    logic [31:0] value;
+    forever begin
+      wait (passes_clear_state == PASSES_CLEAR_WRITING);
+      epoch   = reset_epoch;
+      antenna = passes_clear_antenna;
+      address = (antenna < 32) ? REG_CLEAR0 : REG_CLEAR1;
+      passes  = int'(reg_tilecfg[17:16]);
+      if (passes < 2) begin
+        fail($sformatf("clear of antenna %0d in the threshold passes needs two passes or more, TILECFG has %0d",
+                       antenna, passes));
+      end
+
+      // end of the marked block
+      while (epoch == reset_epoch && (blocks_started < passes_clear_block || block_open)) begin
+        step();
+      end
+      number      = antenna_blocks[antenna];
+      block_end   = block_end_cycle;
+      passes_end  = block_end + longint'(INVERSE_CYCLES + passes * PASS_CYCLES);
+      update_lead = longint'((passes - 1) * PASS_CYCLES + FORWARD_CYCLES);
+
+      // clear and its pending bit
+      while (epoch == reset_epoch && cycle < passes_end - longint'(SWEEP_CYCLES)) begin
+        step();
+      end
+      written = cycle;
+      if (epoch == reset_epoch) begin
+        clear_outstanding[antenna] = 1;
+        reg_write(address, 32'h1 << (antenna % 32));
+        do begin
+          if (cycle - written > longint'(CLEAR_LIMIT)) begin
+            fail($sformatf("profile clear of antenna %0d still pending after %0d cycles", antenna, CLEAR_LIMIT));
+          end
+          reg_read(address, value);
+          check_pending(address, value);
+        end while (epoch == reset_epoch && value[antenna % 32]);
+        clear_outstanding[antenna] = 0;
+      end
+      applied = cycle;
+      if (epoch == reset_epoch && applied > passes_end) begin
+        fail($sformatf("profile clear of antenna %0d written %0d cycles after its block's last beat read pending until %0d, past the earliest end of its threshold passes at %0d",
+                       antenna, written - block_end, applied - block_end, passes_end - block_end));
+      end
+      if (epoch == reset_epoch) begin
+        passes_clear_state = PASSES_CLEAR_CHECKING;
+      end
+
+      // first beat of the segment
+      while (epoch == reset_epoch && antenna_leaving[antenna] < number) begin
+        step();
+      end
+      if (epoch == reset_epoch) begin
+        if (antenna_leave_cycle[antenna] - written > update_lead) begin
+          fail($sformatf("profile clear of antenna %0d written %0d cycles before its segment's first beat, when its update may still have run (at most %0d)",
+                         antenna, antenna_leave_cycle[antenna] - written, update_lead));
+        end
+        $display("clear of antenna %0d in the threshold passes: written %0d cycles after the block's last beat, read done by %0d (limit %0d), %0d cycles before the first beat (limit %0d)",
+                 antenna, written - block_end, applied - block_end, passes_end - block_end,
+                 antenna_leave_cycle[antenna] - written, update_lead);
+        passes_clears_done++;
+        passes_clear_state = PASSES_CLEAR_IDLE;
       end
     end
   endtask
@@ -1851,6 +1984,7 @@ module chest_tb;
       drive_free_inputs();
       poll_registers();
       make_clear_noise();
+      clear_in_passes();
       serve_play();
       serve_sequences();
     join_none
@@ -1876,7 +2010,12 @@ module chest_tb;
                         standard_cases[2] = "first_re";
                         standard_count    = 3;
                       end
-      "clear":        begin poll_wanted = 1; noise_wanted = 1; end
+      "clear":        begin
+                        poll_wanted       = 1;
+                        noise_wanted      = 1;
+                        standard_cases[1] = "clear_passes";
+                        standard_count    = 2;
+                      end
       "backpressure", "reset_core", "reset_axi", "reset_random": standard_count = 0;
       default:        fail($sformatf("unknown test %s", test_name));
     endcase

@@ -460,7 +460,7 @@ module latency_tb;
       $fatal(1);
     end
     for (int line = 0; line < int'(config_lines[3]); line++) begin
-      if (beats[line][297]) begin
+      if (beats[line][297] || beats[line][298]) begin
         $display("LATENCY FAIL: %s has profile clears, which this harness does not drive", case_dir);
         $fatal(1);
       end

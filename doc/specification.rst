@@ -731,9 +731,9 @@ ports. The tile's own harness is used for measurements only and is not part
 of the deliverable.
 
 The following table gives the figures measured by sign-off on the testbench
-and the RTL of the signed-off design (run record Test Gaps). Coverage is
-from the test list at e3e522f, and the mutants from runs of the top and the
-tile on the testbench of 2c08e12.
+and the RTL of the signed-off design (run record Clear in the Threshold
+Passes). Coverage and the mutants are from runs of the top and the tile on
+the testbench of 07c6bb8.
 
 =========================================  ==========  ==========  ==========
 Measure                                    Top run     Tile run    Bar
@@ -741,13 +741,18 @@ Measure                                    Top run     Tile run    Bar
 Line coverage                              99.7%                   90%
 Branch coverage                            99.5%                   90%
 Mutants caught, all modules                27 of 30    29 of 30    26 of 30
-Mutants caught, control logic              20 of 20    18 of 20    14 of 20
+Mutants caught, control logic              20 of 20    19 of 20    14 of 20
 =========================================  ==========  ==========  ==========
 
 The drain-rate check of the testbench catches the mutant that inverts a bit
 of the transmitter's queue count, which had survived the top run because it
-only slows a drain. Three mutants survive in each run, a clock gate's test
-pin in both, for the reasons given below.
+only slows a drain. The run ``clear`` writes a profile clear while its
+antenna's segment is in its threshold passes, and catches the inverted
+valid in the end-of-update test of ``profile_unit`` (tile). That mutant
+sets the antenna's valid flag again at the end of each later sweep and
+pass, so the clear is undone and the next segment averages with the old
+profile. Three mutants survive in the top run and two in the tile run, a
+clock gate's test pin in both, for the reasons given below.
 
 - The saturation constant of the last inverse pass's half difference (top)
   is never reached, because that pass's inputs are sums that the window
@@ -767,13 +772,6 @@ pin in both, for the reasons given below.
   receiver chooses its next bank only after that block's last beat, when
   the drain has released the bank and cleared the bit, so by the RTL no
   input shows it.
-- An inverted valid in the end-of-update test of ``profile_unit`` (tile)
-  ends the update at the end of each threshold sweep instead of at its last
-  write. Read from the RTL, a clear of that antenna applied between two
-  threshold sweeps of its segment is then undone at the next sweep, which a
-  test can see. No run writes a clear in that window, because the
-  testbench writes each clear only once the antenna's earlier blocks have
-  begun to leave, so this survivor marks a missing test.
 
 The runs that cover each design review finding and their
 results are listed in the Design Review Record.

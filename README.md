@@ -45,7 +45,7 @@ run that gave it.
 | Tile cells (planned 52,000) | 78,000 (1.5 x locked 52,000) | 51,193 | sign-off size check |
 | Top cells (planned 33,000) | 36,000 (1.5 x locked 24,000) | 31,644 | `make synth-top` |
 | RTL line and branch coverage | 90% | 99.7%, 99.4% | sign-off coverage, tile run |
-| Mutants caught, all modules / control | 85% / 70% | 96.7% / 90.0% (tile run), 90.0% / 100% (top run); top 86.7% before the drain-rate check | sign-off mutants (runs/test_gaps.rst) |
+| Mutants caught, all modules / control | 85% / 70% | 96.7% / 95.0% (tile run), 90.0% / 100% (top run); tile control 90.0% before the clear in the threshold passes | sign-off mutants (runs/clear_passes.rst) |
 | No unknown control output after reset | none | none in 4,090 cycles | `make xcheck` |
 | Static IR drop, tile share | 1% | 0.449% (estimate, typical-only memory power) | tile sign-off run (runs/second_pass.rst) |
 | Static IR drop, top share | 2% | 1.25% (8.7 mV) on VSS, 1.09% (7.6 mV) on VDD; down from 4.40% in the second pass | top sign-off run (runs/setup_eco.rst, runs/third_pass.rst); grid from runs/top_ir_study.rst |

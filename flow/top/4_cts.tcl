@@ -41,6 +41,104 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# The port budgets of both modes count from the mean arrival, with min
+# budgets of 0. A port register clocked late needs hold delay on its input,
+# and that delay lands on trunks such as det_ready's, which fans out to 611
+# registers with 471 ps of setup budget. In a trial the tree builder clocked
+# the clk registers on paths from or to a top port 3 to 27 ps after the
+# mean at SS, 16 ps on average, because they crowd the south end of the
+# spine. They are taken off before the register tree is built and get a
+# tree of their own, which is then delayed to the mean. The AXI4-Lite port
+# registers stay behind the clock gate, whose branch is balanced below.
+proc is_register_master {master} {
+  return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+
+proc port_registers {} {
+  set found [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^(clk|scan_en|test_mode|scan_in|scan_out)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set pending [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {[dict exists $seen [$net getName]] || [$net getSigType] in {CLOCK POWER GROUND}} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {($forward && ![$iterm isInputSignal]) || (!$forward && ![$iterm isOutputSignal])} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[is_register_master $master]} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && (($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal]))} {
+            lappend pending [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc clock_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return [$inst findITerm CLK]
+}
+
+set port_pins {}
+foreach inst [port_registers] {
+  set iterm [clock_iterm $inst]
+  if {[$iterm getNet] eq $clock_net} {
+    $iterm disconnect
+    lappend port_pins $iterm
+  }
+}
+set sum_x 0
+set sum_y 0
+foreach iterm $port_pins {
+  lassign [$iterm getAvgXY] found x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set port_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] port_clock_root]
+$port_root setLocation [expr {$sum_x / [llength $port_pins]}] [expr {$sum_y / [llength $port_pins]}]
+$port_root setPlacementStatus PLACED
+[$port_root findITerm A] connect $clock_net
+set port_net [odb::dbNet_create $block port_clock]
+$port_net setSigType CLOCK
+[$port_root findITerm Y] connect $port_net
+foreach iterm $port_pins {
+  $iterm connect $port_net
+}
+detailed_placement
+set port_names [dict create]
+foreach iterm $port_pins {
+  dict set port_names [[$iterm getInst] getName] 1
+}
+puts "Port registers: [llength $port_pins] on clk moved behind port_clock_root"
+
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
@@ -70,7 +168,7 @@ proc reattach_far_leaves {limit} {
   set branches {}
   foreach inst [$block getInsts] {
     if {[regexp {^clkbuf_(\d+)_} [$inst getName] -> level]} {
-      set tree [expr {[string match *_axi_clk [$inst getName]] ? "axi_clk" : "clk"}]
+      set tree [expr {[regexp {_(axi_clk|port_clock)$} [$inst getName] -> name] ? $name : "clk"}]
       dict lappend branches $tree,$level $inst
     }
   }
@@ -106,7 +204,10 @@ proc reattach_far_leaves {limit} {
     if {$far <= $limit} {
       continue
     }
-    set tree [expr {[string match *_axi_clk [$parent getName]] ? "axi_clk" : "clk"}]
+    set tree [expr {[regexp {_(axi_clk|port_clock)$} [$parent getName] -> name] ? $name : "clk"}]
+    if {![dict exists $branches $tree,$level]} {
+      continue
+    }
     set nearest ""
     set near $far
     foreach candidate [dict get $branches $tree,$level] {
@@ -137,6 +238,54 @@ proc reattach_far_leaves {limit} {
 
 set far_leaves [reattach_far_leaves 100.0]
 puts "Far leaves   $far_leaves hung on a nearer branch buffer"
+
+# ----------------------------------------------------------------------------
+# Port register branch
+# ----------------------------------------------------------------------------
+
+# The tree builder hangs port_clock_root on a leaf, as it does the clock
+# gate, and the port registers came 181 ps after the others at SS in a
+# trial. Once the tiles' trunk and the gated branch are balanced to the other
+# registers, the root is moved to the register tree's root net, which lies
+# beside it at the south edge, and climbs the root's delay buffers while
+# the branch is late. Delay buffers then bring it back to the mean.
+#
+# Climbing the tree itself instead reached the root buffer at the spine's
+# centre, 200 um north, and the long wire left the branch 12 ps late at FF
+# when it was on time at SS. Hung at the south, the branch is mostly cells
+# and comes about 19 ps early at FF, which costs the port registers no
+# hold. A finer aim at SS is not to be had, since each delay buffer there
+# is 23 to 26 ps.
+proc port_register_arrival {} {
+  global port_pins
+  return [mean [lmap iterm $port_pins {clock_pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] SS}]]
+}
+
+proc balance_port_branch {} {
+  global port_root register_root
+  set port_pin [$port_root findITerm A]
+  set before [expr {[port_register_arrival] - [spine_register_arrival]}]
+  $port_pin disconnect
+  $port_pin connect [[$register_root findITerm A] getNet]
+  estimate_parasitics -placement
+  set steps 0
+  while {[port_register_arrival] - [spine_register_arrival] > 6.0} {
+    set driver [[$port_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    $port_pin disconnect
+    $port_pin connect $net
+    incr steps
+    estimate_parasitics -placement
+  }
+  set added [pad_root $port_root port_clock_delay port_register_arrival [spine_register_arrival]]
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "Port register branch: %.1f ps from the mean, %d root delay buffers climbed to %s, %d delay buffers, port registers %.1f ps, clk registers %.1f ps" \
+    $before $steps [[$port_pin getNet] getName] $added [port_register_arrival] [spine_register_arrival]]
+}
 
 # ----------------------------------------------------------------------------
 # Tile clock trunk
@@ -174,10 +323,13 @@ proc mean {values} {
   return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
 }
 
+# The port registers are left out. Their own branch is balanced to the
+# others last, which leaves the mean of all registers where it was.
 proc spine_register_arrival {} {
+  global port_names
   set times {}
   foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "direction == input"] {
-    if {[get_property $pin is_clock]} {
+    if {[get_property $pin is_clock] && ![dict exists $port_names [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
       lappend times [clock_pin_arrival [get_full_name $pin] SS]
     }
   }
@@ -226,7 +378,7 @@ proc clock_buffer {name cell x y input_net} {
 
 set register_root ""
 foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal]} {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "port_clock_root"} {
     set register_root [$iterm getInst]
   }
 }
@@ -351,6 +503,12 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "Gated branch: moved up %d levels to %s, %d delay buffers, axi_clk registers %.1f ps, clk registers %.1f ps" \
   $steps [$net getName] $added [axi_register_arrival] [spine_register_arrival]]
+
+# ----------------------------------------------------------------------------
+# Port register branch balance
+# ----------------------------------------------------------------------------
+
+balance_port_branch
 
 # ----------------------------------------------------------------------------
 # Port budgets on the built tree

@@ -22,6 +22,11 @@ set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 read_spef $build_dir/5_route.spef
+
+# The constraints are read again on the parasitics, because the port
+# budgets take as reference the register nearest the mean arrival, chosen
+# when they are read.
+read_constraints $::env(TOP_SDC)
 report_corner_timing before $report_file
 
 set former [swap_setup_paths 10.0 0.20 6]

@@ -38,6 +38,11 @@ suppress_msg 1521
 set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter "lib_pin_name==SE"]
 set_propagated_clock [all_clocks]
 read_spef $build_dir/5_route.spef
+
+# The constraints are read again on the parasitics, because the port
+# budgets take as reference the register nearest the mean arrival, chosen
+# when they are read.
+read_constraints constraints/chest_top_shift.sdc
 set_wire_estimates
 set_repair_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -40,6 +40,12 @@ global_route \
   -verbose
 
 estimate_parasitics -global_routing
+
+# The constraints are read again on the routes, because the port budgets
+# take as reference the register nearest the mean arrival, chosen when
+# they are read.
+read_constraints $::env(TOP_SDC)
+free_scan_enable
 report_corner_timing global $report_file
 
 # ----------------------------------------------------------------------------

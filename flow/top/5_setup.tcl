@@ -61,6 +61,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/5_setup_before.spef
 read_spef $build_dir/5_setup_before.spef
+
+# The constraints are read again on the parasitics, because the port
+# budgets take as reference the register nearest the mean arrival, chosen
+# when they are read.
+read_constraints constraints/chest_top_func.sdc
 report_corner_timing before $report_file
 
 set former [swap_setup_paths $setup_margin 0.20 6]

@@ -1,0 +1,179 @@
+=====================================================
+Top Port Clock: Hold Repaired at Its Cause
+=====================================================
+
+1. Cause
+========
+
+The top's last setup miss (run record Setup ECO) came from three hold
+buffers on the trunk of ``det_ready``, which fans out to 611 registers with
+471 ps of budget at SS. Three causes put them there, and a fourth was found
+while judging the fix.
+
+- The register tree clocked the port registers late. On the final top of
+  the setup ECO the 962 ``clk`` registers on a path from or to a top port
+  were clocked from 5 ps before to 36 ps after the mean arrival of the
+  ``clk`` registers at SS, 13 ps late on average (16 ps at the end of the
+  hold stages), because they crowd the south end of the spine where the
+  tree builder's leaves come late. The register that ``axi_clk_en`` feeds,
+  next to the clock gate near the root, is left out of these figures.
+- ``4_hold`` repaired hold at FF alone with ``-allow_setup_violations``,
+  and ``4_shift`` at a 20 ps margin against 15 ps in the func mode, so the
+  shift stage added buffers to paths that the func stage had met, and
+  neither saw the func mode's setup.
+- ``4_shift`` read the clock gate's SE at 1, as the shift mode sets it. With
+  SE at 1 OpenSTA passes no rising edge through the ICG, so the 184
+  registers behind the AXI clock gate went untimed until the routed repair
+  ``5_fix``, which rerouted their neighbours and needed ``5_clean``.
+- Every stage read its constraints before its parasitics. The port
+  budgets take as reference the register nearest the mean arrival
+  (``at_mean_arrival``), chosen when the constraints are read, so each stage
+  timed the ports against a register picked on bare pin loads. In
+  ``4_hold`` it was ``far_cfg_clear[6]``, behind a long-wire repeater and
+  80 ps after the mean at SS once wires were estimated, which put the
+  flow's setup at ``det_ready`` 74 ps below what the clock tree stage had
+  read on the same database. Sign-off picks the reference on extracted
+  parasitics.
+
+2. Changes
+==========
+
+The following table lists the changes, all in the top's clock tree and
+hold stages and in the stages that read parasitics.
+
+================  ==========================================================
+Stage             Change
+================  ==========================================================
+``4_cts``         The port registers on ``clk`` are taken off before the
+                  register tree is built and hung on ``port_clock_root``,
+                  which the tree builder gives a tree of its own. Once the
+                  tiles' trunk and the gated branch are balanced, the root
+                  moves to the register tree's root net at the south edge
+                  and delay buffers bring the branch to the mean of the
+                  other ``clk`` registers at SS.
+``4_hold``        SS and FF loaded, hold repaired at 15 ps without
+                  ``-allow_setup_violations``, so setup at SS is in view.
+                  Paths of ``axi_clk`` are left out of this session alone,
+                  because its latency up to the gate mixes the corners.
+``4_shift``       The clock gate's SE held at 0 in the session, so the
+                  ``axi_clk`` registers are timed and repaired through the
+                  open gate before routing. Margin 15 ps, as in ``4_hold``.
+``4_hold`` to     Constraints read again once wires are estimated,
+``5_setup``       extracted or routed, so that the reference register is
+                  chosen as sign-off chooses it.
+================  ==========================================================
+
+3. Clock Arrivals
+=================
+
+The following table gives the arrival of the port registers' clock
+relative to the mean arrival of the ``clk`` registers, at the end of the
+hold stages (``4_shift``, wires estimated). Before is the flow at
+``ea6bccc`` (the top of run record Setup ECO), after is the flow of this
+record. The last column is the final routed top of run record Setup ECO
+on its extracted parasitics.
+
+===============  ====  ==================  ==================  ==================
+Registers        Cnt   SS before / after   FF before / after   Final before,
+                       (ps)                (ps)                SS / FF (ps)
+===============  ====  ==================  ==================  ==================
+``det_ready``    611   +4 to +27 /         0 to +22 /          -4 to +36 /
+                       -9 to +7            -25 to -13          -4 to +31
+``pilot_data``   256   +3 to +25 /         0 to +22 /          -5 to +22 /
+                       -7 to +2            -23 to -18          -4 to +28
+``pilot_first``  60    +3 to +16 /         -2 to +11 /         +5 to +22 /
+                       -4 to +8            -22 to -11          -4 to +14
+``pilot_last``   4     +12 to +15 /        +10 to +11 /        +13 to +21 /
+                       +4 to +5            -14 to -13          +10 to +13
+``pilot_user``   30    +4 to +26 /         -2 to +21 /         +2 to +35 /
+                       -9 to +7            -25 to -14          -5 to +30
+``pilot_valid``  63    +3 to +16 /         -2 to +11 /         +5 to +22 /
+                       -4 to +8            -22 to -11          -4 to +14
+``pilot_ready``  1     +12 / +5            +11 / -14           +13 / +10
+===============  ====  ==================  ==================  ==================
+
+The branch is on time at SS and about 19 ps early at FF, since it is
+mostly cells and scales further from SS to FF than the register tree,
+whose trunk is long wire. Early at FF costs the input registers no hold.
+A finer aim is not to be had at SS, where each delay buffer is 23 to 26 ps.
+
+4. Judged at the Clock Tree and Global Route
+============================================
+
+Both flows were run from the same placed top (``3_place.odb`` of
+``ea6bccc``) with the same tile views, and judged by one script in four
+OpenSTA sessions (func and shift mode, SS and FF, one corner each), with
+the constraints read after the wires were estimated and, in the shift
+mode, the clock gate's SE held at 0. The following table gives the
+results.
+
+======================================  =============  =============  =============  =============
+Figure                                  After hold,    After hold,    Global route,  Global route,
+                                        before         after          before         after
+======================================  =============  =============  =============  =============
+Setup, func, SS (WNS / TNS, ps)         -22.5 / -2032  +8.6 / 0       +11.3 / 0      -0.9 / -0.9
+Hold, func, SS (ps)                     +40.0          +25.2          +18.1          +28.2
+Hold, func, FF (ps)                     +8.0           +14.4          -2.3           +0.7
+Hold, shift, SS (ps)                    -35.4          +25.2          -39.7          +28.0
+Hold, shift, FF (ps)                    -36.2          +14.5          -37.0          +0.7
+Hold buffers                            4,438          3,296          4,440          3,296
+Cells (with fill and taps)              49,090         48,019         49,322         48,242
+SLVT cells                              362            382            805            590
+======================================  =============  =============  =============  =============
+
+Both hold stages now meet their own checks before routing in both modes,
+with 26% fewer hold buffers, and the shift mode's hold behind the AXI
+clock gate no longer waits for the routed repair. At global route the new
+flow has 27% fewer SLVT cells. Its setup at SS is 12 ps thinner
+(-0.9 ps on ``det_data[30]`` from ``det_ready``, against +11.3 ps), because
+the port registers no longer sit 16 ps late, which had lent ``det_ready``
+that much. The flow's own repair at global route reached -1.8 ps on the
+same path. In the routed top of run record Setup ECO, setup at SS rose
+from -7.1 ps at global route to +7.5 ps after detailed routing, on the
+flow's own figures (its ``5_route`` report).
+
+The change beats the current stages at global route on every figure but
+setup at SS, which it misses by 0.9 ps there. It is kept. Detailed routing
+and the post-route stages have not yet run on it, so whether ``5_fix``,
+``5_clean`` and ``5_setup`` still have work (issue item 1d) is open, and the
+top of this record is not signed off.
+
+5. Attempts Not Kept
+====================
+
+- Moving each port register to the nearest leaf within 3 ps of the mean.
+  950 of 1,101 registers moved, onto few leaves, whose load then clocked
+  them from -49 to +359 ps.
+- Lifting each late port leaf one level up the tree and delaying it back.
+  The lifted leaves loaded their grandparents, and the port registers went
+  from +3 to +27 ps to -6 to +39 ps.
+- A second ``clock_tree_synthesis -clk_nets`` for the port registers after
+  the register tree. It stopped with CTS-0065 (normalized LUT values out of
+  range) in its characterization. One call that builds both trees serves.
+- Climbing the port branch up the register tree, as the gated branch does.
+  It reached the root buffer at the spine's centre, and the 200 um wire
+  back left the branch on time at SS and 12 ps late at FF.
+- One session with four scenes (func and shift, SS and FF) through
+  OpenSTA's ``define_scene``, to repair hold in both modes with setup in
+  view. OpenROAD crashed in ``ArrivalVisitor::enqueueRefPinInputDelays``
+  on the port budgets' reference pins.
+
+6. Not Run
+==========
+
+Detailed routing, the post-route stages and sign-off were not run on the
+new stages. Two detailed routes of the new top (``5_route``, 6 and then 4
+threads) were started beside the clean ``make signoff`` of 5b7fa84, whose
+runs had priority. The first was ended by the kernel's out-of-memory killer
+at 32 GB, and the second was stopped at 27 GB, when the clean run's top
+sign-off left no memory. Whether ``5_fix``, ``5_clean`` and ``5_setup``
+still have work on the new stages (issue item 1d) is therefore open. Hold
+at FF on ``pilot_last`` (+3.7 ps on the signed-off top, issue item 1c) is
+given here only at global route, where no ``pilot_*`` path is among the
+five worst hold paths at FF, and the ``pilot_last`` registers are clocked
+13 ps before the mean at FF instead of 11 ps after it.
+
+The scripts that made the figures of sections 3 and 4 are not part of the
+flow and were not committed. The flow of this record is at main from the
+commit that adds it. The top signed off by the clean run (run record Clean
+Sign-off) was built by the stages before it.

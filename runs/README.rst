@@ -301,3 +301,11 @@ own wire estimates.
      -
      -
      -
+   * - chest_top with the port register branch and hold in both corners, from the placed top of ea6bccc, judged at global route (top_port_clock)
+     - 5 global route
+     - -0.9
+     - -0.9
+     - +0.7
+     - 0
+     -
+     - 5538.6

@@ -66,7 +66,8 @@ SIGNOFF_CHECKS := \
 # renew runs/signoff.csv or --release for the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: build/chest_tile/6_final.gds views-tile build/chest_top/6_final.gds signoff/chest_top_bumps.toml
+signoff: build/chest_tile/6_final.gds views-tile build/chest_top/6_final.gds build/chest_top/6_final.spef \
+         signoff/chest_top_bumps.toml
 	failed=""; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/chest_tile.toml || failed="$$failed chest_tile"; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/chest_top.toml || failed="$$failed chest_top"; \

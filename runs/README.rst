@@ -309,3 +309,11 @@ own wire estimates.
      - 0
      -
      - 5538.6
+   * - make signoff from a clean checkout of 5b7fa84: both levels byte for byte as recorded, SIGNOFF PASS at both, flat timing without its SPEF (clean_signoff)
+     - 6 sign-off (both levels)
+     - +9.4 (top, det_ready)
+     - 0
+     - +3.7 (top, FF)
+     - 0
+     - 0
+     - 5663.4 (top)

@@ -11,16 +11,30 @@ delay power profile and up to three threshold passes. Each tile holds four
 
 ![Placed tile](runs/chest_tile_place.png)
 
-Both levels are signed off. `signoff run signoff/chest_tile.toml` gives
-SIGNOFF PASS (28 checks) on the frozen port budgets, and
-`signoff run signoff/chest_top.toml` gives SIGNOFF PASS (29 checks) on the
-finished top (runs/setup_eco.rst). The top's third pass (runs/third_pass.rst)
-rebuilt it on a denser M7, M8 and M9 grid, which brought its IR drop from
-4.40% to 1.25% against its 2% share; a setup ECO on the routed top then
-swapped 467 cells on the `det_ready` paths to SLVT, which mended the
-26.4 ps func-mode setup miss that the shift-mode hold buffers had left.
-Flat timing passes in all eight tile contexts and on the top's own paths.
-`signoff/pending` is empty.
+Both levels are signed off on their recorded builds. `signoff run
+signoff/chest_tile.toml` gives SIGNOFF PASS on the frozen port budgets, and
+`signoff run signoff/chest_top.toml` gives SIGNOFF PASS on the finished top
+(runs/setup_eco.rst). One `make signoff` from a clean checkout of 5b7fa84
+(runs/clean_signoff.rst) rebuilt both levels byte for byte, dates aside,
+and gave SIGNOFF PASS at both levels (27 and 28 checks, the lock check not
+applicable in that clone), and every project script passed except flat
+timing, which found no top SPEF because the target did not build it
+(fixed in af702d8). That one clean run with every script passing is still
+to be made. The top's third pass (runs/third_pass.rst) rebuilt it on a
+denser M7, M8 and M9 grid, which brought its IR drop from 4.40% to 1.25%
+against its 2% share; a setup ECO on the routed top then swapped 467 cells
+on the `det_ready` paths to SLVT, which mended the 26.4 ps func-mode setup
+miss that the shift-mode hold buffers had left. `signoff/pending` is empty.
+
+The top's clock tree and hold stages changed after that run (93cb475,
+runs/top_port_clock.rst): the port registers get a branch of their own at
+the mean arrival, hold is repaired in both corners with setup in view and
+in the shift mode through the AXI clock gate, and every stage reads its
+constraints on its parasitics. Judged at global route, they cut hold
+buffers by 26% and SLVT cells by 27% and meet shift-mode hold before
+routing. They have not been routed or signed off, so `make signoff` at the
+current commit rebuilds a top that no run has yet judged after global
+route.
 
 ![Finished top: eight tiles either side of the routed spine, supply mesh hidden](runs/chest_top_final.png)
 
@@ -51,7 +65,7 @@ run that gave it.
 | Static IR drop, top share | 2% | 1.25% (8.7 mV) on VSS, 1.09% (7.6 mV) on VDD; down from 4.40% in the second pass | top sign-off run (runs/setup_eco.rst, runs/third_pass.rst); grid from runs/top_ir_study.rst |
 | Scan chains | 4 per tile, 8 at the top | 4 x 1,897 flops per tile, 8 of 8,215 to 8,217 flops at the top, every scan flop shifted through | `make scan-shift SCAN_LEVEL=tile`, `SCAN_LEVEL=top` on the final netlists (top: runs/setup_eco.rst) |
 | Flat timing in eight contexts | met | FLAT TIMING PASS: every tile context setup +10.5 ps at SS, hold +18.0 ps at FF; top's own setup +9.4 ps at SS, hold +3.7 ps at FF | `make -j2 flat-timing` (doc/budget_record.rst, section 5; runs/setup_eco.rst) |
-| Sign-off at both levels | SIGNOFF PASS | tile SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks); the kit has no antenna rules | runs/second_pass.rst (tile), runs/setup_eco.rst (top) |
+| Sign-off at both levels | SIGNOFF PASS | tile SIGNOFF PASS, top SIGNOFF PASS, both again from a clean checkout of 5b7fa84 (27 and 28 checks, lock not applicable in the clone); the kit has no antenna rules | `make signoff` (runs/clean_signoff.rst); runs/second_pass.rst (tile), runs/setup_eco.rst (top) |
 
 Figures that rest on the memories' typical-only Liberty are estimates.
 

@@ -155,3 +155,24 @@ runs: the eight tile contexts as before (setup +10.5 ps at SS, hold
 +18.0 ps or more at FF), the top's own setup at SS +9.4 ps and hold at FF
 +3.7 ps. The frozen budgets stand, proved in every context, and the
 ``flat_timing`` row has left ``signoff/pending``.
+
+A clean ``make signoff`` of 5b7fa84 (run record Clean Sign-off) rebuilt
+both levels byte for byte as the setup ECO's, and ``make -j2 flat-timing``
+on that build gave FLAT TIMING PASS in all four runs. It is the final proof
+of the frozen budgets, and the following table gives its worst slack in
+picoseconds.
+
+=============  ========  ========  ========  ========  ========  ========
+Context        SS func   SS func   SS shift  SS shift  FF func   FF shift
+               setup     hold      setup     hold      hold      hold
+=============  ========  ========  ========  ========  ========  ========
+``u_tile_0``   +10.5     +43.2     +3,549.0  +43.2     +18.5     +18.5
+``u_tile_1``   +10.5     +43.2     +3,563.4  +43.2     +18.5     +18.5
+``u_tile_2``   +10.5     +43.2     +3,509.0  +43.2     +18.5     +18.5
+``u_tile_3``   +10.5     +41.5     +3,465.4  +41.5     +18.0     +18.0
+``u_tile_4``   +10.5     +42.1     +3,405.8  +42.1     +18.5     +18.5
+``u_tile_5``   +10.5     +41.5     +3,297.6  +41.5     +18.3     +18.3
+``u_tile_6``   +10.5     +43.3     +3,158.8  +43.3     +18.5     +18.5
+``u_tile_7``   +10.5     +43.3     +3,168.5  +43.3     +18.5     +18.5
+Top's own      +9.4      +40.5     +3,454.5  +40.5     +3.7      +3.7
+=============  ========  ========  ========  ========  ========  ========

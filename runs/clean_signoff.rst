@@ -87,8 +87,9 @@ af702d8 adds ``build/chest_top/6_final.spef`` to the prerequisites of
 
 In the same clone, at 5b7fa84, ``make build/chest_top/6_final.spef`` and
 then ``make -j2 flat-timing`` were run after ``make signoff`` had ended.
-Their result is given in section 5. This is not the one clean run that the
-issue asks for, so that run is still to be made.
+They took 13 minutes and gave FLAT TIMING PASS in all four runs (section
+6). This is not one clean run with every script passing, so that run is
+still to be made.
 
 4. Reproduction
 ===============
@@ -133,4 +134,25 @@ again unchanged; a stamp changes with the SPEF's content, and a missing
 file fails the stage. ``THREADS`` defaults to 8, the count of the recorded
 builds, and this run, started without it, gave them byte for byte.
 
-Flat timing on this build: see the addendum below.
+
+6. Flat Timing
+==============
+
+The following table gives the worst slack in picoseconds of ``make -j2
+flat-timing`` on this build (the clone at 5b7fa84, after ``make
+build/chest_top/6_final.spef``). Every context meets the frozen budgets.
+
+=============  ========  ========  ========  ========  ========  ========
+Context        SS func   SS func   SS shift  SS shift  FF func   FF shift
+               setup     hold      setup     hold      hold      hold
+=============  ========  ========  ========  ========  ========  ========
+``u_tile_0``   +10.5     +43.2     +3,549.0  +43.2     +18.5     +18.5
+``u_tile_1``   +10.5     +43.2     +3,563.4  +43.2     +18.5     +18.5
+``u_tile_2``   +10.5     +43.2     +3,509.0  +43.2     +18.5     +18.5
+``u_tile_3``   +10.5     +41.5     +3,465.4  +41.5     +18.0     +18.0
+``u_tile_4``   +10.5     +42.1     +3,405.8  +42.1     +18.5     +18.5
+``u_tile_5``   +10.5     +41.5     +3,297.6  +41.5     +18.3     +18.3
+``u_tile_6``   +10.5     +43.3     +3,158.8  +43.3     +18.5     +18.5
+``u_tile_7``   +10.5     +43.3     +3,168.5  +43.3     +18.5     +18.5
+Top's own      +9.4      +40.5     +3,454.5  +40.5     +3.7      +3.7
+=============  ========  ========  ========  ========  ========  ========

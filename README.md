@@ -19,8 +19,9 @@ signoff/chest_tile.toml` gives SIGNOFF PASS on the frozen port budgets, and
 and gave SIGNOFF PASS at both levels (27 and 28 checks, the lock check not
 applicable in that clone), and every project script passed except flat
 timing, which found no top SPEF because the target did not build it
-(fixed in af702d8). That one clean run with every script passing is still
-to be made. The top's third pass (runs/third_pass.rst) rebuilt it on a
+(fixed in af702d8). Run on the same build once the SPEF was made, flat
+timing passed in every context. One clean run in which every script
+passes is still to be made. The top's third pass (runs/third_pass.rst) rebuilt it on a
 denser M7, M8 and M9 grid, which brought its IR drop from 4.40% to 1.25%
 against its 2% share; a setup ECO on the routed top then swapped 467 cells
 on the `det_ready` paths to SLVT, which mended the 26.4 ps func-mode setup
@@ -64,7 +65,7 @@ run that gave it.
 | Static IR drop, tile share | 1% | 0.449% (estimate, typical-only memory power) | tile sign-off run (runs/second_pass.rst) |
 | Static IR drop, top share | 2% | 1.25% (8.7 mV) on VSS, 1.09% (7.6 mV) on VDD; down from 4.40% in the second pass | top sign-off run (runs/setup_eco.rst, runs/third_pass.rst); grid from runs/top_ir_study.rst |
 | Scan chains | 4 per tile, 8 at the top | 4 x 1,897 flops per tile, 8 of 8,215 to 8,217 flops at the top, every scan flop shifted through | `make scan-shift SCAN_LEVEL=tile`, `SCAN_LEVEL=top` on the final netlists (top: runs/setup_eco.rst) |
-| Flat timing in eight contexts | met | FLAT TIMING PASS: every tile context setup +10.5 ps at SS, hold +18.0 ps at FF; top's own setup +9.4 ps at SS, hold +3.7 ps at FF | `make -j2 flat-timing` (doc/budget_record.rst, section 5; runs/setup_eco.rst) |
+| Flat timing in eight contexts | met | FLAT TIMING PASS: every tile context setup +10.5 ps at SS, hold +18.0 ps at FF; top's own setup +9.4 ps at SS, hold +3.7 ps at FF | `make -j2 flat-timing` on the clean build of 5b7fa84, run after `make signoff` (runs/clean_signoff.rst; doc/budget_record.rst, section 5) |
 | Sign-off at both levels | SIGNOFF PASS | tile SIGNOFF PASS, top SIGNOFF PASS, both again from a clean checkout of 5b7fa84 (27 and 28 checks, lock not applicable in the clone); the kit has no antenna rules | `make signoff` (runs/clean_signoff.rst); runs/second_pass.rst (tile), runs/setup_eco.rst (top) |
 
 Figures that rest on the memories' typical-only Liberty are estimates.

@@ -317,3 +317,11 @@ own wire estimates.
      - 0
      - 0
      - 5663.4 (top)
+   * - chest_top with the port register branch and hold in both corners, routed, flow's judge on extracted parasitics (top_port_clock)
+     - 5 routing
+     - -2.7
+     - -13.3
+     - -1.0
+     - 0
+     - 0
+     - 5538.6

@@ -158,22 +158,54 @@ top of this record is not signed off.
   view. OpenROAD crashed in ``ArrivalVisitor::enqueueRefPinInputDelays``
   on the port budgets' reference pins.
 
-6. Not Run
+6. Judged after Detailed Routing
+================================
+
+Once the clean ``make signoff`` of 5b7fa84 had ended, the new top was
+routed alone (``5_route``, 8 threads, 37 minutes, 0 router violations) and
+judged by the same script on the extracted parasitics, beside the routed
+top of the current stages (``5_route`` of ea6bccc). Two earlier attempts
+beside the clean run were ended for memory (32 GB and 27 GB). The
+following table gives the results.
+
+======================================  ===============  ===============
+Figure, after ``5_route``               Before           After
+======================================  ===============  ===============
+Setup, func, SS (WNS / TNS, ps)         +7.5 / 0         -2.7 / -13.3
+Hold, func, SS (ps)                     +19.2            +1.2
+Hold, func, FF (ps)                     -1.5             -0.6
+Hold, shift, SS (ps)                    -31.1            +1.2
+Hold, shift, FF (ps)                    -31.2            -1.0
+Hold buffers                            4,440            3,296
+SLVT cells                              805              590
+======================================  ===============  ===============
+
+On the current stages, ``5_fix`` mended -31.2 ps of shift-mode hold behind
+the AXI clock gate by rerouting 6,317 nets in 69 minutes, and ``5_clean``
+then rerouted 3,078 more in 33 minutes (run record Clean Sign-off). On the
+new stages the worst hold is -1.0 ps and the worst setup -2.7 ps, so the
+post-route stages have a few endpoints of work left (issue item 1d): hold
+on ``u_pilot_ingress.s1_broken`` and its neighbours at FF, and setup on the
+``det_ready`` paths at SS, which the threshold swaps of ``5_eco`` and
+``5_setup`` cover. Their runs on this database, and the question whether
+``5_clean`` is still needed, are open.
+
+After routing the port branch came later than estimated: at SS the
+``det_ready`` registers are clocked 9 to 25 ps after the mean and the
+``pilot_last`` registers 26 to 27 ps after it, at FF 15 to 3 ps before and
+1 ps after it. The branch's routed wiring is slower than its estimate, and
+a balance on global routes would aim it better.
+
+7. Not Run
 ==========
 
-Detailed routing, the post-route stages and sign-off were not run on the
-new stages. Two detailed routes of the new top (``5_route``, 6 and then 4
-threads) were started beside the clean ``make signoff`` of 5b7fa84, whose
-runs had priority. The first was ended by the kernel's out-of-memory killer
-at 32 GB, and the second was stopped at 27 GB, when the clean run's top
-sign-off left no memory. Whether ``5_fix``, ``5_clean`` and ``5_setup``
-still have work on the new stages (issue item 1d) is therefore open. Hold
+The post-route stages and sign-off were not run on the new stages. Hold
 at FF on ``pilot_last`` (+3.7 ps on the signed-off top, issue item 1c) is
-given here only at global route, where no ``pilot_*`` path is among the
-five worst hold paths at FF, and the ``pilot_last`` registers are clocked
-13 ps before the mean at FF instead of 11 ps after it.
+known for the new stages only from the routed database above, where the
+worst hold path at FF ends at ``u_pilot_ingress.s1_broken`` (-0.6 ps) and
+``s1_ends`` (+0.1 ps) from the pilot inputs.
 
-The scripts that made the figures of sections 3 and 4 are not part of the
-flow and were not committed. The flow of this record is at main from the
-commit that adds it. The top signed off by the clean run (run record Clean
-Sign-off) was built by the stages before it.
+The scripts that made the figures of sections 3, 4 and 6 are not part of
+the flow and were not committed. The flow of this record is at main from
+the commit that adds it. The top signed off by the clean run (run record
+Clean Sign-off) was built by the stages before it.

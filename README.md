@@ -33,9 +33,11 @@ the mean arrival, hold is repaired in both corners with setup in view and
 in the shift mode through the AXI clock gate, and every stage reads its
 constraints on its parasitics. Judged at global route, they cut hold
 buffers by 26% and SLVT cells by 27% and meet shift-mode hold before
-routing. They have not been routed or signed off, so `make signoff` at the
-current commit rebuilds a top that no run has yet judged after global
-route.
+routing; routed once, they left -1.0 ps of hold and -2.7 ps of setup for
+the post-route stages, against -31.2 ps of shift-mode hold on the current
+stages. The post-route stages and sign-off have not run on them, so
+`make signoff` at the current commit rebuilds a top that no sign-off has
+judged.
 
 ![Finished top: eight tiles either side of the routed spine, supply mesh hidden](runs/chest_top_final.png)
 

@@ -54,8 +54,8 @@ chest_top   SIGNOFF PASS  28      lock, frozen, antenna, rebuilt, faults,
 ==========  ============  ======  =============================================
 
 The lock check had nothing to compare, because the clone's folder has no
-locked limits beside it (``there is no ../shared/lock``). ``signoff lock``
-in the project's own checkout at the same commit gave LOCK PASS,, and the
+locked limits beside it. ``signoff lock``
+in the project's own checkout at the same commit gave LOCK PASS, and the
 limits that both runs read are the locked files, taken in at 5b7fa84.
 
 The following table gives the project scripts that ``make signoff`` ran
@@ -127,7 +127,7 @@ Router violations, DRC                     0, 0                 0, 0
 5. Stamps and Threads
 =====================
 
-Issue item 1e is in 5b7fa84. Stage stamps hash a SPEF without its
+The stamp and thread changes are in 5b7fa84. Stage stamps hash a SPEF without its
 ``*DATE`` line (``scripts/hash_inputs.sh``), so tile ``5_eco``, top
 ``5_eco`` and ``5_fix`` no longer run again when their SPEF is written
 again unchanged; a stamp changes with the SPEF's content, and a missing

@@ -135,7 +135,7 @@ flow's own figures (its ``5_route`` report).
 The change beats the current stages at global route on every figure but
 setup at SS, which it misses by 0.9 ps there. It is kept. Detailed routing
 and the post-route stages have not yet run on it, so whether ``5_fix``,
-``5_clean`` and ``5_setup`` still have work (issue item 1d) is open, and the
+``5_clean`` and ``5_setup`` still have work is open, and the
 top of this record is not signed off.
 
 5. Attempts Not Kept
@@ -184,7 +184,7 @@ On the current stages, ``5_fix`` mended -31.2 ps of shift-mode hold behind
 the AXI clock gate by rerouting 6,317 nets in 69 minutes, and ``5_clean``
 then rerouted 3,078 more in 33 minutes (run record Clean Sign-off). On the
 new stages the worst hold is -1.0 ps and the worst setup -2.7 ps, so the
-post-route stages have a few endpoints of work left (issue item 1d): hold
+post-route stages have a few endpoints of work left. They are hold
 on ``u_pilot_ingress.s1_broken`` and its neighbours at FF, and setup on the
 ``det_ready`` paths at SS, which the threshold swaps of ``5_eco`` and
 ``5_setup`` cover. Their runs on this database, and the question whether
@@ -200,7 +200,7 @@ a balance on global routes would aim it better.
 ==========
 
 The post-route stages and sign-off were not run on the new stages. Hold
-at FF on ``pilot_last`` (+3.7 ps on the signed-off top, issue item 1c) is
+at FF on ``pilot_last`` (+3.7 ps on the signed-off top) is
 known for the new stages only from the routed database above, where the
 worst hold path at FF ends at ``u_pilot_ingress.s1_broken`` (-0.6 ps) and
 ``s1_ends`` (+0.1 ps) from the pilot inputs.

@@ -176,3 +176,31 @@ Context        SS func   SS func   SS shift  SS shift  FF func   FF shift
 ``u_tile_7``   +10.5     +43.3     +3,168.5  +43.3     +18.5     +18.5
 Top's own      +9.4      +40.5     +3,454.5  +40.5     +3.7      +3.7
 =============  ========  ========  ========  ========  ========  ========
+
+The release run (run record Release Sign-off) rebuilt the top from a clean
+clone of 7760822 with its new clock tree and hold stages, the tile
+unchanged, and ran ``make flat-timing`` within ``make signoff``. It gave
+FLAT TIMING PASS in all four runs and is the final proof of the frozen
+budgets. The following table gives its worst slack in picoseconds.
+
+=============  ========  ========  ========  ========  ========  ========
+Context        SS func   SS func   SS shift  SS shift  FF func   FF shift
+               setup     hold      setup     hold      hold      hold
+=============  ========  ========  ========  ========  ========  ========
+``u_tile_0``   +10.5     +43.2     +3,599.4  +43.2     +18.5     +18.5
+``u_tile_1``   +10.5     +43.2     +3,567.5  +43.2     +18.5     +18.5
+``u_tile_2``   +10.5     +43.4     +3,503.3  +43.4     +14.9     +14.9
+``u_tile_3``   +10.5     +41.6     +3,472.4  +41.6     +18.1     +18.1
+``u_tile_4``   +10.5     +42.1     +3,363.1  +42.1     +18.5     +18.5
+``u_tile_5``   +10.5     +41.5     +3,293.9  +41.5     +18.3     +18.3
+``u_tile_6``   +10.5     +43.3     +3,285.9  +43.3     +18.5     +18.5
+``u_tile_7``   +10.5     +43.3     +3,153.0  +43.3     +18.5     +18.5
+Top's own      +1.2      +38.7     +3,463.9  +38.7     +18.6     +13.9
+=============  ========  ========  ========  ========  ========  ========
+
+Every context meets the budgets. Against the run before, the tile
+contexts keep their func setup and SS hold to within 0.2 ps, hold at FF in
+``u_tile_2`` fell from +18.5 to +14.9 ps, and shift setup, with over 3 ns
+to spare, moved by up to 127 ps. The top's own paths traded setup at SS
+(+9.4 to +1.2 ps) for hold at FF (+3.7 to +13.9 ps), since the port
+registers are no longer clocked late.

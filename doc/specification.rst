@@ -702,6 +702,8 @@ Top, second pass, routed           0.0 ps       -11.8 ps     Sign-off's extracti
 Top, routed, shift mode                         -22.6 ps     Sign-off's extraction
 Top, after the repair stage        met          met          Sign-off's extraction
 Flat, second pass, contexts        +10.5 ps     +18.0 ps     Both levels extracted
+Top, release build                 +1.2 ps      +13.8 ps     Sign-off's extraction
+Flat, release build, contexts      +10.5 ps     +14.9 ps     Both levels extracted
 =================================  ===========  ===========  ======================
 
 The routed tile met its first budgets in sign-off's whole run (run record
@@ -717,7 +719,11 @@ not timed (an ASAP7 clock gate with SE held at 1 passes no edge in
 OpenSTA), and at FF on ``pilot_last``; a repair stage on the routed
 database mended both, and sign-off then met setup and hold at every corner
 in both modes. The flat run of the second pass meets the frozen budgets in
-every context and the top's own paths.
+every context and the top's own paths. The release build puts the top's
+port registers on a clock branch of their own at the mean arrival and
+repairs hold before routing in both modes (run records Top Port Clock and
+Release Sign-off). Its hold at FF rose to +13.8 ps, and setup at SS, no
+longer helped by late port registers, is +1.2 ps.
 
 11. Verification
 ================

@@ -325,3 +325,11 @@ own wire estimates.
      - 0
      - 0
      - 5538.6
+   * - make signoff from a clean clone of 7760822, the release build: new top stages, SIGNOFF PASS at both levels, every script passed, signoff run --release PASS at both levels (release_signoff)
+     - 6 sign-off (both levels)
+     - +1.2 (top, det_ready)
+     - 0
+     - +13.8 (top, FF, shift)
+     - 0
+     - 0
+     - 5671.9 (top)

@@ -199,13 +199,39 @@ a balance on global routes would aim it better.
 7. Not Run
 ==========
 
-The post-route stages and sign-off were not run on the new stages. Hold
-at FF on ``pilot_last`` (+3.7 ps on the signed-off top) is
-known for the new stages only from the routed database above, where the
-worst hold path at FF ends at ``u_pilot_ingress.s1_broken`` (-0.6 ps) and
-``s1_ends`` (+0.1 ps) from the pilot inputs.
+When this record was first written, the post-route stages and sign-off
+had not run on the new stages. Section 8 gives their results.
 
 The scripts that made the figures of sections 3, 4 and 6 are not part of
-the flow and were not committed. The flow of this record is at main from
-the commit that adds it. The top signed off by the clean run (run record
-Clean Sign-off) was built by the stages before it.
+the flow and were not committed.
+
+8. Release Build
+================
+
+The clean ``make signoff`` of 7760822 (run record Release Sign-off) built
+the top with these stages to GDS and signed it off at both levels. Its
+top up to ``5_route`` is byte for byte the routed top of section 6. The
+following table gives the figures that this record left open, beside the
+top of the stages before (clean run of 5b7fa84).
+
+=======================================  ==============  ==============
+Figure, sign-off of the final top        Before          After
+=======================================  ==============  ==============
+Setup, func, SS                          +9.4 ps         +1.2 ps
+Hold, func, FF                           +3.7 ps         +18.6 ps
+Hold, shift, FF                          +3.7 ps         +13.8 ps
+Hold at FF from ``pilot_last``           +3.7 ps         over +19.7 ps
+Port skew, SS                            35.3 ps         23.3 ps
+SLVT cells                               4.29%           2.49%
+Cells added after routing                730             1,830
+Nets routed again after routing          9,394           12,283
+Build, synthesis to GDS                  220 min         137 min
+=======================================  ==============  ==============
+
+The post-route stages all ran, and run record Release Sign-off, section
+4, gives what each changed. ``5_fix`` still buffers hold, at a margin
+that is now 5 ps above the stages before routing and 15 ps above the
+flow's error, and ``5_clean`` had nothing to do. Section 5 of that record
+gives the port registers' clock arrivals on the final top: within 22 ps
+of the mean at SS, and early at FF. The late branch read in section 6 is
+not seen there, and the cause of the difference was not traced.

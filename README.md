@@ -11,33 +11,30 @@ delay power profile and up to three threshold passes. Each tile holds four
 
 ![Placed tile](runs/chest_tile_place.png)
 
-Both levels are signed off on their recorded builds. `signoff run
-signoff/chest_tile.toml` gives SIGNOFF PASS on the frozen port budgets, and
-`signoff run signoff/chest_top.toml` gives SIGNOFF PASS on the finished top
-(runs/setup_eco.rst). One `make signoff` from a clean checkout of 5b7fa84
-(runs/clean_signoff.rst) rebuilt both levels byte for byte, dates aside,
-and gave SIGNOFF PASS at both levels (27 and 28 checks, the lock check not
-applicable in that clone), and every project script passed except flat
-timing, which found no top SPEF because the target did not build it
-(fixed in af702d8). Run on the same build once the SPEF was made, flat
-timing passed in every context. One clean run in which every script
-passes is still to be made. The top's third pass (runs/third_pass.rst) rebuilt it on a
-denser M7, M8 and M9 grid, which brought its IR drop from 4.40% to 1.25%
-against its 2% share; a setup ECO on the routed top then swapped 467 cells
-on the `det_ready` paths to SLVT, which mended the 26.4 ps func-mode setup
-miss that the shift-mode hold buffers had left. `signoff/pending` is empty.
+Release 1.0 is the commit that adds doc/release_notes.rst, whose design
+and flow are those of 7760822. Both levels are signed off on one clean
+build: `make signoff` from a fresh clone of 7760822 built both levels to
+GDS and gave SIGNOFF PASS at both levels (28 and 29 checks, the lock
+compared), and every project script that it runs passed. `signoff run
+--release` then passed at both levels on the same build
+(runs/release_signoff.rst). The first invocation, given `--record` and
+`--release` together, stopped at sign-off with a flag error, and the
+second, with `--record` alone, rebuilt nothing. `signoff/pending` is
+empty.
 
-The top's clock tree and hold stages changed after that run (93cb475,
-runs/top_port_clock.rst): the port registers get a branch of their own at
-the mean arrival, hold is repaired in both corners with setup in view and
-in the shift mode through the AXI clock gate, and every stage reads its
-constraints on its parasitics. Judged at global route, they cut hold
-buffers by 26% and SLVT cells by 27% and meet shift-mode hold before
-routing; routed once, they left -1.0 ps of hold and -2.7 ps of setup for
-the post-route stages, against -31.2 ps of shift-mode hold on the current
-stages. The post-route stages and sign-off have not run on them, so
-`make signoff` at the current commit rebuilds a top that no sign-off has
-judged.
+The released top is the third pass's (runs/third_pass.rst), whose denser
+M7, M8 and M9 grid brought its IR drop from 4.40% to 1.25%, with the
+clock tree and hold stages of runs/top_port_clock.rst. Those give the
+port registers a branch of their own at the mean arrival, repair hold in
+both corners with setup in view and in the shift mode through the AXI
+clock gate, and read the constraints on each stage's parasitics. In the
+release run the top's repair stage routed without a violation, so the
+cleanup stage, which had rerouted 3,078 nets before, had nothing to do,
+the setup ECO swapped 63 cells to SLVT against 467, and the build took
+137 minutes against 220. The repair stage added 1,830 cells against 730,
+because its 20 ps hold margin lies above the 15 ps of the stages ahead of
+it. The top's thinnest hold at FF rose from +3.7 to +13.8 ps, and its
+setup at SS fell from +9.4 to +1.2 ps.
 
 ![Finished top: eight tiles either side of the routed spine, supply mesh hidden](runs/chest_top_final.png)
 
@@ -48,8 +45,8 @@ run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, tile | 941 ps | +2.6 ps on the frozen budgets, hold at FF +16.5 ps | `signoff run signoff/chest_tile.toml` (runs/second_pass.rst) |
-| Core clock, setup at SS, top | 941 ps | +9.4 ps in the func mode on the worst register path (`det_ready`), hold at FF +3.7 ps; third pass -26.4 ps before the setup ECO | `signoff run signoff/chest_top.toml`, `make flat-timing` (runs/setup_eco.rst) |
+| Core clock, setup at SS, tile | 941 ps | +2.6 ps on the frozen budgets, hold at FF +16.5 ps | `make signoff`, release run (runs/release_signoff.rst) |
+| Core clock, setup at SS, top | 941 ps | +1.2 ps in the func mode on the worst register path (`det_ready`), hold at FF +13.8 ps (shift) and +18.6 ps (func) | `make signoff`, release run (runs/release_signoff.rst) |
 | Segment time | 3,300 cycles | 3,004 cycles | testbench `+test=workload`, `FIGURE segment_cycles` |
 | Pilot port to farthest tile's input register | 6 cycles | 6 (tiles 4 to 7), 5 (tiles 0 to 3) | `make latency` |
 | Tile output register to detector port | 5 cycles | 5 (tiles 4 to 7), 4 (tiles 0 to 3) | `make latency` |
@@ -58,19 +55,36 @@ run that gave it.
 | Tile outline, tall to wide | about 1.5 | 114.048 x 171.180 um core (1.50), die 116.208 x 173.340 um | `make check-floorplan` |
 | Top die | | 304.776 x 709.560 um | `make place-top` |
 | Channels between stacked tiles | at most 10 um | 4.32 um | `make check-floorplan` |
-| SLVT share | at most 25% | 0.52% tile, 4.29% top, final netlists | `make slvt-tile slvt-top` (`SLVT_TOP_NETLIST=build/chest_top/6_final.v`) on the final netlists (runs/setup_eco.rst) |
+| SLVT share | at most 25% | 0.52% tile, 2.49% top, final netlists | `make slvt-tile slvt-top` on the final netlists, release run |
 | Tile cells (planned 52,000) | 78,000 (1.5 x locked 52,000) | 51,193 | sign-off size check |
 | Top cells (planned 33,000) | 36,000 (1.5 x locked 24,000) | 31,644 | `make synth-top` |
 | RTL line and branch coverage | 90% | 99.7%, 99.4% | sign-off coverage, tile run |
-| Mutants caught, all modules / control | 85% / 70% | 96.7% / 95.0% (tile run), 90.0% / 100% (top run); tile control 90.0% before the clear in the threshold passes | sign-off mutants (runs/clear_passes.rst) |
-| No unknown control output after reset | none | none in 4,090 cycles | `make xcheck` |
-| Static IR drop, tile share | 1% | 0.449% (estimate, typical-only memory power) | tile sign-off run (runs/second_pass.rst) |
-| Static IR drop, top share | 2% | 1.25% (8.7 mV) on VSS, 1.09% (7.6 mV) on VDD; down from 4.40% in the second pass | top sign-off run (runs/setup_eco.rst, runs/third_pass.rst); grid from runs/top_ir_study.rst |
-| Scan chains | 4 per tile, 8 at the top | 4 x 1,897 flops per tile, 8 of 8,215 to 8,217 flops at the top, every scan flop shifted through | `make scan-shift SCAN_LEVEL=tile`, `SCAN_LEVEL=top` on the final netlists (top: runs/setup_eco.rst) |
-| Flat timing in eight contexts | met | FLAT TIMING PASS: every tile context setup +10.5 ps at SS, hold +18.0 ps at FF; top's own setup +9.4 ps at SS, hold +3.7 ps at FF | `make -j2 flat-timing` on the clean build of 5b7fa84, run after `make signoff` (runs/clean_signoff.rst; doc/budget_record.rst, section 5) |
-| Sign-off at both levels | SIGNOFF PASS | tile SIGNOFF PASS, top SIGNOFF PASS, both again from a clean checkout of 5b7fa84 (27 and 28 checks, lock not applicable in the clone); the kit has no antenna rules | `make signoff` (runs/clean_signoff.rst); runs/second_pass.rst (tile), runs/setup_eco.rst (top) |
+| Mutants caught, all modules / control | 85% / 70% | 96.7% / 95.0% (tile run), 90.0% / 100% (top run) | sign-off mutants, release run; survivors in the specification |
+| No unknown control output after reset | none | none in 4,112 cycles | `make xcheck`, release run |
+| Static IR drop, tile share | 1% | 0.449% (estimate, typical-only memory power) | tile sign-off, release run |
+| Static IR drop, top share | 2% | 1.25% (8.7 mV) on VSS, 1.09% (7.6 mV) on VDD; down from 4.40% in the second pass | top sign-off, release run; grid from runs/top_ir_study.rst and runs/third_pass.rst |
+| Scan chains | 4 per tile, 8 at the top | 4 x 1,897 flops per tile, 8 of 8,215 to 8,217 flops at the top, every scan flop shifted through | `make scan-shift SCAN_LEVEL=tile`, `SCAN_LEVEL=top` on the final netlists, release run |
+| Flat timing in eight contexts | met | FLAT TIMING PASS: every tile context setup +10.5 ps at SS, hold +14.9 ps or more at FF; top's own setup +1.2 ps at SS, hold +13.9 ps at FF | `make flat-timing` within `make signoff`, release run (doc/budget_record.rst, section 5) |
+| Sign-off at both levels | SIGNOFF PASS | tile SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks), lock compared; `signoff run --release` PASS at both levels; the kit has no antenna rules | `make signoff` and `signoff run --release`, release run (runs/release_signoff.rst) |
 
 Figures that rest on the memories' typical-only Liberty are estimates.
+
+## Closed and open
+
+Closed at release 1.0: sign-off of both levels from one clean build, every
+project script, the release bars, the hand-off views (`make handoff`,
+LIBERTY CHECK PASS on the top's views) and the integration notes
+(doc/integration.rst). Open, with figures in doc/release_notes.rst,
+section 5:
+
+- The top's setup at SS is +1.2 ps and its clock slew 58.5 ps against
+  60 ps.
+- The top's post-route hold repair works to a 20 ps margin where about
+  5 ps would serve, and its cleanup routing stage had no work. Both wait
+  for the next build.
+- The tile's timing views count the 4 fF output load twice
+  (runs/tile_view_load.rst), and the top's views carry no OCV.
+- The memories have typical-only views and no layout.
 
 ## Building and testing
 
@@ -98,11 +112,12 @@ installed; the model and its case generator use the Python standard library.
 Stages rerun when the content of their inputs changes; a SPEF counts
 without its date line. `THREADS` sets the thread count (default 8, the
 count of the recorded builds), and the router's results depend on it, so a
-plain `make signoff` repeats them. At 8 threads it takes about five hours
-(tile 50 minutes, top two hours, sign-off of both levels and the checks
-two hours). A first part, from a clean checkout of f1ee293 up to the
-top's repair stage, gave every database and view byte for byte as
-recorded, the SPEF's date line aside (runs/clean_checkout.rst).
+plain `make signoff` repeats them. At 8 threads it takes about three and a
+half hours: the tile 47 minutes, the top 90, and sign-off of both levels
+with the checks about 1 hour 50 minutes (runs/release_signoff.rst). Give
+`SIGNOFF_FLAGS=--record` to renew runs/signoff.csv. `--release` compares
+the figures with that record, so it cannot be given with `--record` and
+runs in a `signoff run` of its own once the record is written.
 
 ## Hand-off list
 

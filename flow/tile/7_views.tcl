@@ -57,14 +57,27 @@ if {$view eq "timing"} {
     }
   }
 
+  # The view models the tile alone, so the port budgets and the output load
+  # are the reader's and are left out while the constraints are read. With
+  # the load, the writer counted it twice after a timing update (12 to 15 ps
+  # at SS).
+  foreach command {set_load set_input_delay set_output_delay} {
+    rename $command sdc_$command
+    proc $command {args} {}
+  }
   set ::clock_tree_built 1
   read_constraints $::env(TILE_SDC)
-  free_scan_enable
+  foreach command {set_load set_input_delay set_output_delay} {
+    rename $command {}
+    rename sdc_$command $command
+  }
   set_propagated_clock [all_clocks]
   read_spef $views_dir/chest_tile_$role.spef
   report_corner_timing $role $views_dir/chest_tile_$role.rpt
 
   write_timing_model -library_name chest_tile_$role -cell_name chest_tile $views_dir/chest_tile_$role.lib
+  source [file dirname [info script]]/../view_arcs.tcl
+  rewrite_view $views_dir/chest_tile_$role.lib clk
 }
 
 # ----------------------------------------------------------------------------

@@ -158,36 +158,20 @@ if {$view eq "timing"} {
     }
   }
 
-  # The model's output tables already held the constraints' 4 fF load and
-  # counted it twice (14.5 ps at SS), so the load is left out.
-  rename set_load sdc_set_load
-  proc set_load {args} {}
-
-  # write_timing_model ties arcs only to clocks on ports, and left every
-  # s_axi_* port without one while axi_clk sat on its gate's output. axi_clk
-  # is deleted before the model is written, so that clk reaches those
-  # registers through the gate. Its budgets are dropped on reading, because
-  # OpenSTA can crash after an input delay with a reference pin is deleted.
-  rename set_input_delay  sdc_set_input_delay
-  rename set_output_delay sdc_set_output_delay
-  proc on_axi_clk {words} {
-    set index [lsearch -exact $words -clock]
-    return [expr {$index >= 0 && [lindex $words $index+1] eq "axi_clk"}]
+  # The view models the top alone, so the port budgets and the output load
+  # are the reader's and are left out while the constraints are read. The
+  # load was counted twice (14.5 ps at SS), and the budgets on axi_clk would
+  # stop the writer, which ties arcs only to clocks on ports.
+  foreach command {set_load set_input_delay set_output_delay} {
+    rename $command sdc_$command
+    proc $command {args} {}
   }
-  proc set_input_delay {args} {
-    if {![on_axi_clk $args]} {
-      sdc_set_input_delay {*}$args
-    }
-  }
-  proc set_output_delay {args} {
-    if {![on_axi_clk $args]} {
-      sdc_set_output_delay {*}$args
-    }
-  }
-
   set ::clock_tree_built 1
   read_constraints constraints/chest_top_func.sdc
-  free_scan_enable
+  foreach command {set_load set_input_delay set_output_delay} {
+    rename $command {}
+    rename sdc_$command $command
+  }
   set_propagated_clock [all_clocks]
   report_corner_timing $role $report_file
 
@@ -201,8 +185,13 @@ if {$view eq "timing"} {
   }
   close $channel
 
+  # axi_clk is deleted before the model is written, so that clk reaches the
+  # s_axi_* registers through the gate and their arcs refer to clk. The
+  # reader times them as a two-cycle path.
   delete_generated_clock [get_clocks axi_clk]
   write_timing_model -library_name chest_top_$role -cell_name chest_top $views_dir/chest_top_$role.lib
+  source [file dirname [info script]]/../view_arcs.tcl
+  rewrite_view $views_dir/chest_top_$role.lib clk
 }
 
 # ----------------------------------------------------------------------------

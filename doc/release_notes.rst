@@ -184,8 +184,11 @@ figures that chip integration needs.
        power is a fixed figure, so IR drop, power and every path through a
        memory are estimates.
    * - Thin margins
-     - Setup at SS at the top is +1.2 ps, from ``det_ready``, in sign-off
-       and in flat timing alike, and the tile's is +2.6 ps on its budgets.
+     - Setup at SS at the top is +1.2 ps on its worst flop path, from
+       ``det_ready``, in sign-off and in flat timing alike. Sign-off's own
+       setup figure is 0.0 ps, because the scan lockup latch
+       ``scan_lockup_axi_7`` borrows in the func mode. The tile's setup is
+       +2.6 ps on its budgets.
        Clock slew at the top is 58.5 ps against its 60 ps limit. Hold at FF
        is +13.8 ps at the top and +16.5 ps in the tile (+14.9 ps in flat
        timing). The chip's side of ``det_ready`` therefore has no slack to

@@ -668,7 +668,7 @@ The remaining cells of each level are RVT. SLVT cells are held to at most
 which its tiles stood as black boxes. Since register arrays are mapped to
 flops ahead of Yosys's own memory passes (run record Register Arrays and the
 RTL Check), the tile synthesizes to 51,193 cells with 7,588 flops and the
-top to 31,644 cells with 5,023 flops.
+top to 31,636 cells with 5,023 flops (release run).
 
 The tile is twice the estimate because of its two butterflies with
 hand-built Booth arrays, the floating-point profile update and threshold

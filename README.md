@@ -46,7 +46,7 @@ run that gave it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS, tile | 941 ps | +2.6 ps on the frozen budgets, hold at FF +16.5 ps | `make signoff`, release run (runs/release_signoff.rst) |
-| Core clock, setup at SS, top | 941 ps | +1.2 ps in the func mode on the worst register path (`det_ready`), hold at FF +13.8 ps (shift) and +18.6 ps (func) | `make signoff`, release run (runs/release_signoff.rst) |
+| Core clock, setup at SS, top | 941 ps | 0.0 ps in sign-off's figure, where the scan lockup latch `scan_lockup_axi_7` borrows in the func mode; +1.2 ps on the worst flop path (`det_ready`); hold at FF +13.8 ps (shift) and +18.6 ps (func) | `make signoff`, release run (runs/release_signoff.rst) |
 | Segment time | 3,300 cycles | 3,004 cycles | testbench `+test=workload`, `FIGURE segment_cycles` |
 | Pilot port to farthest tile's input register | 6 cycles | 6 (tiles 4 to 7), 5 (tiles 0 to 3) | `make latency` |
 | Tile output register to detector port | 5 cycles | 5 (tiles 4 to 7), 4 (tiles 0 to 3) | `make latency` |
@@ -57,7 +57,7 @@ run that gave it.
 | Channels between stacked tiles | at most 10 um | 4.32 um | `make check-floorplan` |
 | SLVT share | at most 25% | 0.52% tile, 2.49% top, final netlists | `make slvt-tile slvt-top` on the final netlists, release run |
 | Tile cells (planned 52,000) | 78,000 (1.5 x locked 52,000) | 51,193 | sign-off size check |
-| Top cells (planned 33,000) | 36,000 (1.5 x locked 24,000) | 31,644 | `make synth-top` |
+| Top cells (planned 33,000) | 36,000 (1.5 x locked 24,000) | 31,636 | `make synth-top`, release run (runs/signoff.csv) |
 | RTL line and branch coverage | 90% | 99.7%, 99.4% | sign-off coverage, tile run |
 | Mutants caught, all modules / control | 85% / 70% | 96.7% / 95.0% (tile run), 90.0% / 100% (top run) | sign-off mutants, release run; survivors in the specification |
 | No unknown control output after reset | none | none in 4,112 cycles | `make xcheck`, release run |
@@ -112,9 +112,11 @@ installed; the model and its case generator use the Python standard library.
 Stages rerun when the content of their inputs changes; a SPEF counts
 without its date line. `THREADS` sets the thread count (default 8, the
 count of the recorded builds), and the router's results depend on it, so a
-plain `make signoff` repeats them. At 8 threads it takes about three and a
-half hours: the tile 47 minutes, the top 90, and sign-off of both levels
-with the checks about 1 hour 50 minutes (runs/release_signoff.rst). Give
+plain `make signoff` repeats them. At 8 threads a clean `make signoff` of
+release 1.0 (df22b0c) took 5 hours 4 minutes: the build 2 hours
+36 minutes, tile sign-off 19 minutes, top sign-off 81 minutes and the
+project's scripts 48 minutes. The release run's build took 2 hours
+17 minutes (runs/release_signoff.rst). Give
 `SIGNOFF_FLAGS=--record` to renew runs/signoff.csv. `--release` compares
 the figures with that record, so it cannot be given with `--record` and
 runs in a `signoff run` of its own once the record is written.

@@ -26,6 +26,20 @@ proc slvt_share {} {
 # Each round swaps every RVT or LVT cell on the worst path of each endpoint
 # whose setup slack is under the margin (ps), then times again. Returns a
 # dictionary from each swapped instance to its former master.
+#
+# With propagated clocks a path starts at the clock port and runs through
+# the tree to the launching register. Cells on the clock network are left
+# alone, since a swapped tree buffer moves every register below it: the
+# routed top's mean arrival fell 72 ps at SS when 76 were swapped.
+proc drives_clock {cell} {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    if {[sta::is_clock $pin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc swap_setup_paths {margin share_limit max_rounds} {
   set former {}
   for {set round 1} {$round <= $max_rounds} {incr round} {
@@ -36,8 +50,13 @@ proc swap_setup_paths {margin share_limit max_rounds} {
         continue
       }
       foreach pin [[$path_end path] pins] {
+        if {[sta::is_clock $pin]} {
+          continue
+        }
         foreach cell [get_cells -quiet -of_objects $pin] {
-          lappend candidates [get_full_name $cell]
+          if {![drives_clock $cell]} {
+            lappend candidates [get_full_name $cell]
+          }
         }
       }
     }

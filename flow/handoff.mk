@@ -6,7 +6,7 @@ TOP_VIEWS     := $(TOP_BUILD)/views
 HANDOFF_LIST  := build/handoff.txt
 TOP_TILE_LIBS := $(foreach role,slow typical fast,$(HANDOFF_VIEWS)/chest_tile_$(role).lib)
 
-.PHONY: views-top handoff check-top-liberty
+.PHONY: views-top handoff check-top-liberty liberty-refuses-bad
 
 # ----------------------------------------------------------------------------
 # Tile views written beside others
@@ -104,3 +104,46 @@ check-top-liberty: $(TOP_LIBERTY_SLOW) $(TOP_LIBERTY_FAST)
 	  echo; \
 	done; \
 	if [ $$failed = 0 ]; then echo "LIBERTY CHECK PASS at SS and FF"; else echo "LIBERTY CHECK FAIL"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Comparison refusing bad tables
+# ----------------------------------------------------------------------------
+
+# The committed case passes. Each bad copy must then fail for its own
+# reason, so each log is searched for it as well.
+LIBERTY_CASE    := tests/cases/liberty
+LIBERTY_BAD_DIR ?= build/test/liberty
+
+liberty-refuses-bad:
+	rm -rf $(LIBERTY_BAD_DIR)
+	mkdir -p $(LIBERTY_BAD_DIR)
+	python3 scripts/check_liberty.py chest_tile $(LIBERTY_CASE) >$(LIBERTY_BAD_DIR)/good.log
+	tail -n 1 $(LIBERTY_BAD_DIR)/good.log | grep -qx 'LIBERTY CHECK PASS'
+	for name in better worse negative missing_port unparsed missing_file unfinished; do \
+	  cp -r $(LIBERTY_CASE) $(LIBERTY_BAD_DIR)/$$name; \
+	done
+
+	sed -i 's/^\(slack\tin_valid\tsetup\t\)62.0\t/\164.0\t/' $(LIBERTY_BAD_DIR)/better/func_SS/view.tsv
+	sed -i 's/^\(slack\trst_n\tsetup\t\)137.9\t/\1133.1\t/' $(LIBERTY_BAD_DIR)/worse/func_SS/view.tsv
+	sed -i 's/^\(slack\tout_data\[0\]\tsetup\t\)1.0\t/\1-1.0\t/' $(LIBERTY_BAD_DIR)/negative/func_SS/view.tsv
+	sed -i '/\tsts_busy\t/d' $(LIBERTY_BAD_DIR)/missing_port/func_FF/view.tsv
+	sed -i 's/^\(slack\tin_valid\thold\t28.5\)\t/\1 ps\t/' $(LIBERTY_BAD_DIR)/unparsed/shift_SS/reference.tsv
+	rm $(LIBERTY_BAD_DIR)/missing_file/shift_FF/view.tsv
+	sed -i '/^end$$/d' $(LIBERTY_BAD_DIR)/unfinished/func_FF/reference.tsv
+
+	for name in better worse negative missing_port unparsed unfinished; do \
+	  ! diff -rq $(LIBERTY_CASE) $(LIBERTY_BAD_DIR)/$$name >/dev/null || { echo "$$name: copy not changed"; exit 1; }; \
+	  ! python3 scripts/check_liberty.py chest_tile $(LIBERTY_BAD_DIR)/$$name >$(LIBERTY_BAD_DIR)/$$name.log; \
+	done
+	! python3 scripts/check_liberty.py chest_tile $(LIBERTY_BAD_DIR)/missing_file >$(LIBERTY_BAD_DIR)/missing_file.log
+	grep -Eq '^  in_valid +link in +63.2 +64.0 +0.8  view better$$' $(LIBERTY_BAD_DIR)/better.log
+	grep -Eq '^  rst_n +reset +139.1 +133.1 +-6.0  more than 5 ps worse$$' $(LIBERTY_BAD_DIR)/worse.log
+	grep -Eq '^  out_data\[0\] +link out +3.0 +-1.0 +-4.0  negative where the reference is met$$' $(LIBERTY_BAD_DIR)/negative.log
+	grep -Eq '^  sts_busy +sts +85.0 +- +-  missing in the view$$' $(LIBERTY_BAD_DIR)/missing_port.log
+	grep -q "^problem: .*/unparsed/shift_SS/reference.tsv:[0-9]*: cannot parse" $(LIBERTY_BAD_DIR)/unparsed.log
+	grep -q '^problem: .*/missing_file/shift_FF/view.tsv: missing$$' $(LIBERTY_BAD_DIR)/missing_file.log
+	grep -q '^problem: .*/unfinished/func_FF/reference.tsv: no end line' $(LIBERTY_BAD_DIR)/unfinished.log
+	for name in better worse negative missing_port unparsed missing_file unfinished; do \
+	  tail -n 1 $(LIBERTY_BAD_DIR)/$$name.log | grep -q '^LIBERTY CHECK FAIL: ' || { echo "$$name: no verdict"; exit 1; }; \
+	done
+	@echo "LIBERTY REFUSES BAD PASS"

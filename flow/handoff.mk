@@ -6,7 +6,7 @@ TOP_VIEWS     := $(TOP_BUILD)/views
 HANDOFF_LIST  := build/handoff.txt
 TOP_TILE_LIBS := $(foreach role,slow typical fast,$(HANDOFF_VIEWS)/chest_tile_$(role).lib)
 
-.PHONY: views-top handoff check-top-liberty liberty-refuses-bad
+.PHONY: views-top handoff check-tile-liberty check-top-liberty liberty-refuses-bad
 
 # ----------------------------------------------------------------------------
 # Tile views written beside others
@@ -71,39 +71,56 @@ handoff: $(HANDOFF_LIST)
 	cat $(HANDOFF_LIST)
 
 # ----------------------------------------------------------------------------
-# Top timing model against the port budgets
+# Liberty views against each level's own timing
 # ----------------------------------------------------------------------------
 
-# Setup and hold of every port at SS and at FF, each corner in a session of
-# its own. The comparison with sign-off reads the timing folder of a top
-# sign-off run; an empty SIGNOFF_TOP_TIMING leaves it out.
-LIBERTY_CHECK_DIR    ?= build/checks/top_liberty
-TOP_LIBERTY_SLOW     ?= $(TOP_VIEWS)/chest_top_slow.lib
-TOP_LIBERTY_FAST     ?= $(TOP_VIEWS)/chest_top_fast.lib
-TOP_ARRIVALS_SLOW    ?= $(TOP_VIEWS)/chest_top_slow.rpt
-TOP_ARRIVALS_FAST    ?= $(TOP_VIEWS)/chest_top_fast.rpt
-SIGNOFF_TOP_TIMING   ?= build/signoff/chest_top/timing
+# Each mode and corner takes two sessions. An OpenROAD session times the
+# level's database and parasitics with the budgets counted from the mean
+# clock arrival, and writes the budgets it applied. An OpenSTA session
+# then times one instance of the view as the reader does, with the same
+# budgets. The comparison judges every port of every run, and a run whose
+# tables are missing or incomplete fails it.
+LIBERTY_CHECK_DIR    ?= build/checks/liberty
+LIBERTY_RUNS         := func_SS func_FF shift_SS shift_FF
+TILE_LIBERTY_DIR     ?= $(TILE_BUILD)/views
+TILE_CHECK_ODB       ?= $(TILE_BUILD)/6_final.odb
+TILE_CHECK_SPEF_DIR  ?= $(TILE_BUILD)/views
+TOP_LIBERTY_DIR      ?= $(TOP_BUILD)/views
+TOP_CHECK_ODB        ?= $(TOP_BUILD)/6_final.odb
+TOP_CHECK_SPEF       ?= $(TOP_BUILD)/6_final.spef
+TOP_CHECK_TILE_VIEWS ?= $(TOP_TILE_VIEWS)
 
-check-top-liberty: $(TOP_LIBERTY_SLOW) $(TOP_LIBERTY_FAST)
-	mkdir -p $(LIBERTY_CHECK_DIR)
+# $(1) level, $(2) its views, $(3) database, $(4) SPEF with ROLE for the
+# corner's role, $(5) tile views that the top reads
+define liberty_check
+	rm -rf $(LIBERTY_CHECK_DIR)/$(1)
 	failed=0; \
-	for corner in SS FF; do \
-	  if [ $$corner = SS ]; then lib=$(TOP_LIBERTY_SLOW); arrivals=$(TOP_ARRIVALS_SLOW); \
-	  else lib=$(TOP_LIBERTY_FAST); arrivals=$(TOP_ARRIVALS_FAST); fi; \
-	  signoff=$(if $(SIGNOFF_TOP_TIMING),$(SIGNOFF_TOP_TIMING)/func/$$corner); \
-	  CHECK_CORNER=$$corner CHECK_LIB=$$lib CHECK_ARRIVALS=$$arrivals CHECK_SIGNOFF=$$signoff \
-	  CHECK_REPORT=$(LIBERTY_CHECK_DIR)/$$corner.rpt \
-	    sta -no_init -no_splash -threads 2 -exit scripts/check_top_liberty.tcl \
-	    >$(LIBERTY_CHECK_DIR)/$$corner.log 2>&1 || failed=1; \
-	  sed -n '/^Worst slack of each group/,$$p' $(LIBERTY_CHECK_DIR)/$$corner.rpt; \
-	  if ! tail -n 1 $(LIBERTY_CHECK_DIR)/$$corner.rpt | grep -q '^LIBERTY CHECK PASS'; then \
-	    failed=1; \
-	    tail -n 1 $(LIBERTY_CHECK_DIR)/$$corner.rpt | grep -q '^LIBERTY CHECK FAIL' \
-	      || { tail -n 5 $(LIBERTY_CHECK_DIR)/$$corner.log; echo "LIBERTY CHECK FAIL: $$corner stopped"; }; \
-	  fi; \
-	  echo; \
+	for run in $(LIBERTY_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  case $$corner in SS) role=slow ;; FF) role=fast ;; esac; \
+	  dir=$(LIBERTY_CHECK_DIR)/$(1)/$$run; \
+	  mkdir -p $$dir; \
+	  tile_lib=$(if $(5),$(5)/chest_tile_$$role.lib); \
+	  CHECK_LEVEL=$(1) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_ODB=$(3) \
+	  CHECK_SPEF=$(subst ROLE,$$role,$(4)) CHECK_TILE_LIB=$$tile_lib CHECK_DIR=$$dir \
+	    timeout 3600 $(OPENROAD) scripts/check_liberty_reference.tcl >$$dir/reference.log 2>&1 \
+	    || { failed=1; echo "$(1) $$run: reference session stopped"; tail -n 3 $$dir/reference.log; continue; }; \
+	  CHECK_LEVEL=$(1) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIB=$(2)/$(1)_$$role.lib \
+	  CHECK_BUDGETS=$$dir/budgets.tsv CHECK_DIR=$$dir \
+	    timeout 600 sta -no_init -no_splash -threads 1 -exit scripts/check_liberty_view.tcl >$$dir/view.log 2>&1 \
+	    || { failed=1; echo "$(1) $$run: view session stopped"; tail -n 3 $$dir/view.log; }; \
 	done; \
-	if [ $$failed = 0 ]; then echo "LIBERTY CHECK PASS at SS and FF"; else echo "LIBERTY CHECK FAIL"; exit 1; fi
+	python3 scripts/check_liberty.py $(1) $(LIBERTY_CHECK_DIR)/$(1) >$(LIBERTY_CHECK_DIR)/$(1)/liberty_check.rpt \
+	  || failed=1; \
+	sed -n '/^Summary/,$$p' $(LIBERTY_CHECK_DIR)/$(1)/liberty_check.rpt; \
+	exit $$failed
+endef
+
+check-tile-liberty:
+	$(call liberty_check,chest_tile,$(TILE_LIBERTY_DIR),$(TILE_CHECK_ODB),$(TILE_CHECK_SPEF_DIR)/chest_tile_ROLE.spef,)
+
+check-top-liberty:
+	$(call liberty_check,chest_top,$(TOP_LIBERTY_DIR),$(TOP_CHECK_ODB),$(TOP_CHECK_SPEF),$(TOP_CHECK_TILE_VIEWS))
 
 # ----------------------------------------------------------------------------
 # Comparison refusing bad tables

@@ -125,6 +125,18 @@ rename set_output_delay sdc_set_output_delay
 proc set_input_delay  {args} { apply_budget input  $args }
 proc set_output_delay {args} { apply_budget output $args }
 
+# OpenSTA passes no rising edge through an ASAP7 ICG whose SE is held at 1,
+# so in shift every register behind a clock gate would go untimed and out
+# of the mean arrival. SE is held at 0 before the constraints are read, so
+# that the clock passes as through the open gate, and the expected clash
+# with test_mode (STA-1521) is silenced.
+if {$mode eq "shift"} {
+  suppress_msg 1521
+  foreach gate [get_cells -quiet * -filter "ref_name=~ICG*"] {
+    set_case_analysis 0 [get_pins [get_full_name $gate]/SE]
+  }
+}
+
 read_constraints constraints/${level}_$mode.sdc
 set_propagated_clock [all_clocks]
 

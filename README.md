@@ -101,7 +101,7 @@ installed; the model and its case generator use the Python standard library.
 | `make abstract-tile` | The placed tile's LEF and its SS and FF Liberty views |
 | `make finish-tile views-tile`, `make finish-top` | Clock tree, routing, repair, cleanup routing and setup ECO (top), filler and GDS of each level, and the tile's hand-off views |
 | `make handoff` | Every hand-off view and the GDS of both levels from the final databases, and the list of them in `build/handoff.txt` |
-| `make check-top-liberty` | The top's SS and FF Liberty views against the Interface Datasheet's port budgets, beside sign-off's slack of the same ports |
+| `make check-tile-liberty`, `make check-top-liberty` | Each level's Liberty views against the level's own timing, port by port, in func and shift, setup at SS and hold at SS and FF |
 | `make pictures` | Placement pictures of both levels and the finished top under `runs/` |
 | `make flat-timing` | Flat timing of both levels in OpenSTA, all eight contexts, SS and FF, func and shift |
 | `make flat-refuses-free-scan` | Shows flat timing refusing constraints that leave `scan_en` free in the func mode |

@@ -101,6 +101,8 @@ define liberty_check
 	  dir=$(LIBERTY_CHECK_DIR)/$(1)/$$run; \
 	  mkdir -p $$dir; \
 	  tile_lib=$(if $(5),$(5)/chest_tile_$$role.lib); \
+	  test -s $(2)/$(1)_$$role.lib \
+	    || { failed=1; echo "$(1) $$run: view $(2)/$(1)_$$role.lib is missing"; continue; }; \
 	  CHECK_LEVEL=$(1) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_ODB=$(3) \
 	  CHECK_SPEF=$(subst ROLE,$$role,$(4)) CHECK_TILE_LIB=$$tile_lib CHECK_DIR=$$dir \
 	    timeout 3600 $(OPENROAD) scripts/check_liberty_reference.tcl >$$dir/reference.log 2>&1 \

@@ -166,7 +166,7 @@ VIEW_CORNER_typical := TT
 VIEW_CORNER_fast    := FF
 
 $(TILE_BUILD)/7_views.sha256: $(TILE_BUILD)/6_final.odb FORCE
-	$(call content_stamp,$(call stage_inputs,$<,flow/tile/7_views.tcl flow/view_arcs.tcl,$(TILE_CONSTRAINTS)))
+	$(call content_stamp,$(call stage_inputs,$<,flow/tile/7_views.tcl flow/view_arcs.tcl flow/view_drive.tcl flow/view_load.tcl,$(TILE_CONSTRAINTS)))
 
 $(HANDOFF_VIEWS)/chest_tile.lef: $(TILE_BUILD)/7_views.sha256
 	VIEW=abstract $(call run_stage,$(TILE_BUILD)/7_views_abstract.log,flow/tile/7_views.tcl)

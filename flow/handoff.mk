@@ -25,7 +25,7 @@ $(HANDOFF_VIEWS)/chest_tile_slow.spef: $(HANDOFF_VIEWS)/chest_tile_slow.lib
 # ----------------------------------------------------------------------------
 
 $(TOP_BUILD)/7_views.sha256: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_TILE_LIBS) FORCE
-	$(call content_stamp,$(call stage_inputs,$< $(TOP_BUILD)/6_final.spef $(TOP_TILE_LIBS) signoff/chest_top_bumps.toml,flow/top/7_views.tcl flow/view_arcs.tcl scripts/check_top_lef.tcl,$(TOP_CONSTRAINTS)))
+	$(call content_stamp,$(call stage_inputs,$< $(TOP_BUILD)/6_final.spef $(TOP_TILE_LIBS) signoff/chest_top_bumps.toml,flow/top/7_views.tcl flow/view_arcs.tcl flow/view_drive.tcl flow/view_load.tcl scripts/check_top_lef.tcl,$(TOP_CONSTRAINTS)))
 
 # The abstract is read back beside the kit's technology alone before it
 # counts as made.

@@ -14,7 +14,9 @@ from decimal import ROUND_HALF_UP, Decimal
 # Rule and layout
 # ----------------------------------------------------------------------------
 
-# Slacks are compared in tenths of a picosecond.
+# Slacks are read in thousandths of a picosecond, and the difference of
+# view and reference is judged in tenths, so that rounding each side alone
+# cannot move a port out of the band.
 BAND_TENTHS    = 50
 CHECKS         = {"SS": ("setup", "hold"), "FF": ("hold",)}
 DEFAULT_RUNS   = ("func:SS", "func:FF", "shift:SS", "shift:FF")
@@ -56,8 +58,12 @@ def natural_key(text):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
 
 
-def tenths(text):
-    return int((Decimal(text) * 10).quantize(Decimal(1), rounding=ROUND_HALF_UP))
+def thousandths(text):
+    return int((Decimal(text) * 1000).quantize(Decimal(1), rounding=ROUND_HALF_UP))
+
+
+def tenths_of(value):
+    return int((Decimal(value) / 100).quantize(Decimal(1), rounding=ROUND_HALF_UP))
 
 
 def count(number, noun):
@@ -67,7 +73,7 @@ def count(number, noun):
 def picoseconds(value):
     if value is None:
         return "-"
-    return f"{value / 10:.1f}"
+    return f"{value / 1000:.1f}"
 
 
 # ----------------------------------------------------------------------------
@@ -135,7 +141,7 @@ def read_table(table, problems):
             elif (port, check) in table.slacks:
                 problems.append(f"{place}: {check} slack of {port} given twice")
             else:
-                table.slacks[(port, check)] = (None if value == "none" else tenths(value), path)
+                table.slacks[(port, check)] = (None if value == "none" else thousandths(value), path)
         elif kind == "end" and len(fields) == 1:
             ended = True
         else:
@@ -167,14 +173,14 @@ def read_table(table, problems):
 # ----------------------------------------------------------------------------
 
 def judge(reference, view):
-    """Returns (inside, reason) for one port and check, values in tenths."""
+    """Returns (inside, reason) for one port and check, values in thousandths."""
     if reference is None and view is None:
         return True, "no path"
     if view is None:
         return False, "no path in the view"
     if reference is None:
         return False, "no path in the reference"
-    difference = view - reference
+    difference = tenths_of(view - reference)
     if difference > 0:
         return False, "view better"
     if difference < -BAND_TENTHS:

@@ -199,7 +199,7 @@ proc worst_path {side port delay} {
   if {$worst eq ""} {
     return [list none -]
   }
-  return [list [format %.1f $worst] $path]
+  return [list [format %.3f $worst] $path]
 }
 
 set channel [open $table_file.tmp w]

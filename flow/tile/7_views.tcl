@@ -73,11 +73,13 @@ if {$view eq "timing"} {
   }
   set_propagated_clock [all_clocks]
   read_spef $views_dir/chest_tile_$role.spef
+  file delete $views_dir/chest_tile_$role.rpt
   report_corner_timing $role $views_dir/chest_tile_$role.rpt
 
   write_timing_model -library_name chest_tile_$role -cell_name chest_tile $views_dir/chest_tile_$role.lib
   source [file dirname [info script]]/../view_arcs.tcl
-  rewrite_view $views_dir/chest_tile_$role.lib clk
+  rewrite_view $views_dir/chest_tile_$role.lib clk $corner [dict create \
+    db $build_dir/6_final.odb spef $views_dir/chest_tile_$role.spef sdc $::env(TILE_SDC) block_lib ""]
 }
 
 # ----------------------------------------------------------------------------

@@ -191,7 +191,9 @@ if {$view eq "timing"} {
   delete_generated_clock [get_clocks axi_clk]
   write_timing_model -library_name chest_top_$role -cell_name chest_top $views_dir/chest_top_$role.lib
   source [file dirname [info script]]/../view_arcs.tcl
-  rewrite_view $views_dir/chest_top_$role.lib clk
+  rewrite_view $views_dir/chest_top_$role.lib clk $corner [dict create \
+    db $build_dir/6_final.odb spef $build_dir/6_final.spef sdc constraints/chest_top_func.sdc \
+    block_lib $tile_views/chest_tile_$role.lib]
 }
 
 # ----------------------------------------------------------------------------

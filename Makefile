@@ -57,7 +57,7 @@ test:
 # Every check runs even when one before it fails, and the target fails at
 # the end if any did.
 SIGNOFF_CHECKS := \
-  xcheck latency check-floorplan flat-timing ir-shares \
+  xcheck latency check-floorplan flat-timing ir-shares check-tile-liberty check-top-liberty \
   "slvt-tile SLVT_TILE_NETLIST=build/chest_tile/6_final.v" \
   "slvt-top SLVT_TOP_NETLIST=build/chest_top/6_final.v" \
   "scan-shift SCAN_LEVEL=tile" "scan-shift SCAN_LEVEL=top"
@@ -67,7 +67,7 @@ SIGNOFF_CHECKS := \
 SIGNOFF_FLAGS ?=
 
 signoff: build/chest_tile/6_final.gds views-tile build/chest_top/6_final.gds build/chest_top/6_final.spef \
-         signoff/chest_top_bumps.toml
+         views-top signoff/chest_top_bumps.toml
 	failed=""; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/chest_tile.toml || failed="$$failed chest_tile"; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/chest_top.toml || failed="$$failed chest_top"; \

@@ -12,8 +12,8 @@
 #     each gets a second group with the earliest arrival for hold.
 
 set view_modes {
-  func  {case {scan_en 0 test_mode 0} when "!scan_en" sdf "scan_en == 1'b0"}
   shift {case {scan_en 1 test_mode 1} when "scan_en"  sdf "scan_en == 1'b1"}
+  func  {case {scan_en 0 test_mode 0} when "!scan_en" sdf "scan_en == 1'b0"}
 }
 
 # ----------------------------------------------------------------------------
@@ -236,6 +236,26 @@ proc rewrite_view {lib_file clock_name corner session} {
   dict for {mode settings} $view_modes {
     dict for {port value} [dict get $settings case] {
       set_case_analysis $value [get_ports $port]
+    }
+
+    # In func, scan_en holds every scan flop on D, so setup into SI and
+    # into the lockup latches is no path of the mode and gets no arc, as
+    # flat timing leaves it out. The shift arcs, timed first, cover them.
+    if {$mode eq "func"} {
+      set scan_flops [get_cells -quiet * -filter "ref_name=~SDFH*"]
+      foreach flop $scan_flops {
+        if {[sta::pin_sim_logic_value [get_pins [get_full_name $flop]/SE]] ne "0"} {
+          error "rewrite_view: [get_full_name $flop]/SE is not held at 0 in the func mode"
+        }
+      }
+      set scan_ends [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name==SI"]
+      set latches [get_cells -quiet scan_lockup_*]
+      if {[llength $latches]} {
+        set scan_ends [concat $scan_ends [get_pins -of_objects $latches -filter "lib_pin_name==D"]]
+      }
+      if {[llength $scan_ends]} {
+        set_false_path -setup -to $scan_ends
+      }
     }
     foreach port $inputs {
       if {$port ni $case_ports} {

@@ -140,6 +140,27 @@ if {$mode eq "shift"} {
 read_constraints constraints/${level}_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# In func, scan_en holds every scan flop on D, so setup into SI and into
+# the lockup latches is no path of the mode and is left out, as flat timing
+# leaves it out. The shift mode times those paths. SE must read 0 on every
+# scan flop, or the run stops.
+if {$mode eq "func"} {
+  set scan_flops [get_cells -quiet * -filter "ref_name=~SDFH*"]
+  if {![llength $scan_flops]} {
+    error "no scan flops found"
+  }
+  foreach flop $scan_flops {
+    if {[sta::pin_sim_logic_value [get_pins [get_full_name $flop]/SE]] ne "0"} {
+      error "[get_full_name $flop]/SE is not held at 0 in the func mode"
+    }
+  }
+  set_false_path -setup -to [get_pins -of_objects $scan_flops -filter "lib_pin_name==SI"]
+  set latches [get_cells -quiet scan_lockup_*]
+  if {[llength $latches]} {
+    set_false_path -setup -to [get_pins -of_objects $latches -filter "lib_pin_name==D"]
+  }
+}
+
 # OpenSTA credits the common clock path up to the axi_clk gate as
 # reconvergence on the port paths of axi_clk, which the chip's own
 # AXI4-Lite master, behind its own gate, cannot earn. Ports on clk get no

@@ -184,7 +184,87 @@ which were found afterwards by reading the plan against the same cases.
      - clear
      - closed, clear passes
 
-2. Tight Budgets
+2. Release 1.1 Timing Views
+===========================
+
+The plan for the timing views of release 1.1 was reviewed once, by
+reading it against the run records of the released views. The following table records findings R13 to R17 and the run or
+check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 26 26 17 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R13
+     - High
+     - A tile view whose clock-to-output arcs carry the tile's 5% derate
+       is derated again by the top, which derates every cell arc:
+       ``in_ready`` and ``out_*`` read up to about 25 ps late at SS and
+       the early arcs about 12 ps early at FF.
+     - Clock-to-output arcs carry no derate and check arcs carry the
+       block's own (Integration Notes, section 10.2).
+     - ``make check-tile-liberty``; the rebuilt top's tile-to-spine paths
+       against flat timing
+     - open: every tile clock-to-output arc is underated and ``make
+       check-tile-liberty`` passes (runs/timing_views.rst), but on the
+       rebuilt top sign-off reads hold at FF out of ``u_tile_2`` at
+       -0.36 ps where flat timing reads +5.2 ps, and the paths have not
+       been compared one by one
+   * - R14
+     - High
+     - Judged against sign-off's port slacks, a correct view fails,
+       because sign-off counts each budget from a reference register's
+       derated arrival (about 31 ps of derate and 7.8 ps of origin on
+       ``clk`` inputs at SS).
+     - The reference applies each budget as a number from the mean clock
+       arrival and derates only the level's own paths (Integration Notes,
+       section 10.3).
+     - ``make check-tile-liberty``, ``make check-top-liberty``
+     - closed, both checks pass on the rebuilt views and fail on release
+       1.0's (runs/timing_views.rst)
+   * - R15
+     - High
+     - The ``s_axi_*`` reference register sits behind the same clock gate
+       as the capture registers, so sign-off credits 65.2 ps of
+       reconvergence at SS that the chip's own master cannot earn.
+     - Removed by the mean-arrival reference of R14, which takes no
+       reconvergence credit; the ``s_axi_*`` ports are checked like every
+       other port.
+     - ``make check-top-liberty`` (``s_axi in`` and ``s_axi out`` groups)
+     - closed, the ``s_axi_*`` ports of the rebuilt top's views lie within
+       0.6 ps of the reference
+   * - R16
+     - Medium
+     - The rule named corners but not modes. The top's thinnest hold is in
+       shift (``s_axi_wdata[12]``), so a check of the worst mode fails a
+       correct func view, and one of func alone leaves shift and the
+       tile's scan arcs unchecked.
+     - The views carry each mode's check arcs under a condition on
+       ``scan_en``, and both checks run func and shift with each mode's
+       budgets and case values.
+     - ``make check-tile-liberty`` (``scan`` group in both modes), ``make
+       check-top-liberty``
+     - closed, both modes pass at both levels, ``scan_in`` and
+       ``scan_out`` among them
+   * - R17
+     - Medium
+     - With sign-off's ``BUFx4`` on ``clk``, inputs read about 11 ps
+       better and outputs 11 ps worse at SS than without it, and a 5 ps
+       band lets a view read -3.8 ps at ``det_ready`` where the level
+       meets it by +1.2 ps.
+     - The clock pin gets an ideal edge and only data inputs are driven,
+       and a view's slack is never negative where the reference's is met.
+     - ``make check-top-liberty`` (``det_ready``)
+     - closed, ``det_ready`` reads +61.8 ps in the view and the reference
+       alike, and no view slack is negative
+
+3. Tight Budgets
 ================
 
 Two budgets were found tight rather than broken. The spine carries the top

@@ -333,3 +333,11 @@ own wire estimates.
      - 0
      - 0
      - 5671.9 (top)
+   * - chest_top rebuilt from placement on the corrected tile views, with the routed setup swaps kept off the clock tree, in the release build's folder; sign-off's timing group only, clock slew and hold at FF missed (timing_views, top_spef_arrival)
+     - 6 sign-off timing
+     - 0.0 (top, latch)
+     - 0
+     - -0.4 (top, FF)
+     -
+     - 0
+     - 5669.7 (top)

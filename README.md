@@ -22,6 +22,17 @@ compared), and every project script that it runs passed. `signoff run
 second, with `--record` alone, rebuilt nothing. `signoff/pending` is
 empty.
 
+Release 1.1 corrects the timing views of both levels, so that each view
+times its block as the block's own timing does (doc/integration.rst,
+section 10), judges them with `make check-tile-liberty` and `make
+check-top-liberty`, and rebuilds the top on the tile's corrected views.
+Release 1.0's views fail both checks (323 of 325 tile ports and 705 of
+715 top ports outside the rule). The rebuilt tile's views pass. The top,
+rebuilt in the release build's folder, misses sign-off's clock slew at
+TT on one register and hold at FF by 0.36 ps on two endpoints
+(runs/timing_views.rst), so release 1.1 has not yet been built from a
+clean clone. The figures below are release 1.0's.
+
 The released top is the third pass's (runs/third_pass.rst), whose denser
 M7, M8 and M9 grid brought its IR drop from 4.40% to 1.25%, with the
 clock tree and hold stages of runs/top_port_clock.rst. Those give the
@@ -72,18 +83,18 @@ Figures that rest on the memories' typical-only Liberty are estimates.
 ## Closed and open
 
 Closed at release 1.0: sign-off of both levels from one clean build, every
-project script, the release bars, the hand-off views (`make handoff`,
-LIBERTY CHECK PASS on the top's views) and the integration notes
-(doc/integration.rst). Open, with figures in doc/release_notes.rst,
-section 5:
+project script, the release bars, the hand-off views (`make handoff`) and
+the integration notes (doc/integration.rst). Closed since: the timing
+views of both levels and their checks, and the routed setup swaps, which
+no longer touch the clock tree (runs/top_spef_arrival.rst). Open:
 
-- The top's setup at SS is +1.2 ps and its clock slew 58.5 ps against
-  60 ps.
-- The top's post-route hold repair works to a 20 ps margin where about
-  5 ps would serve, and its cleanup routing stage had no work. Both wait
-  for the next build.
-- The tile's timing views count the 4 fF output load twice
-  (runs/tile_view_load.rst), and the top's views carry no OCV.
+- The rebuilt top: clock slew 249.5 ps at TT on `far_cfg_clear[6]`
+  (limit 60 ps) and hold at FF -0.36 ps on two tile-to-spine endpoints
+  (runs/timing_views.rst, section 5), then the clean `make signoff` of
+  release 1.1.
+- The top's post-route hold repair works to a 20 ps margin, and its
+  cleanup routing stage had no work in either build. Both are kept for
+  release 1.1.
 - The memories have typical-only views and no layout.
 
 ## Building and testing

@@ -224,6 +224,80 @@ flat-refuses-free-scan:
 	tail -n 1 $(FLAT_FREE_DIR)/SS_func.rpt | grep -q "^FLAT TIMING FAIL: [0-9]* scan flops' SE not held at 0"
 
 # ----------------------------------------------------------------------------
+# Paths between tiles and spine
+# ----------------------------------------------------------------------------
+
+PATHS_DIR          ?= build/tile_paths
+PATHS_RUNS         ?= func_SS func_FF
+PATHS_TOP_NETLIST  ?= build/chest_top/views/chest_top.v
+PATHS_TOP_SPEF     ?= build/chest_top/6_final.spef
+PATHS_TILE_VIEWS   ?= build/chest_tile/views
+PATHS_TILE_NETLIST ?= build/chest_tile/views/chest_tile.v
+PATHS_TILE_SPEF    ?= build/chest_tile/views/chest_tile_slow.spef
+
+.PHONY: tile-paths tile-paths-refuses-bad
+
+# Each run times the paths once through the tile's views, as the top's
+# sign-off does, and once flat, as flat timing does, and compares them.
+# The sessions run one after the other, because the flat one holds about
+# 6 GB. Both read the netlists without filler and tap cells, which saves
+# about 1.5 million empty instances.
+tile-paths:
+	mkdir -p $(PATHS_DIR)
+	failed=0; \
+	for run in $(PATHS_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  case $$corner in SS) role=slow ;; FF) role=fast ;; *) echo "$$run: no corner $$corner"; failed=1; continue ;; esac; \
+	  for side in view flat; do \
+	    rm -f $(PATHS_DIR)/$${run}_$$side.tsv; \
+	    PATHS_SIDE=$$side PATHS_CORNER=$$corner PATHS_MODE=$$mode PATHS_TABLE=$(PATHS_DIR)/$${run}_$$side.tsv \
+	    PATHS_TOP_NETLIST=$(PATHS_TOP_NETLIST) PATHS_TOP_SPEF=$(PATHS_TOP_SPEF) \
+	    PATHS_TILE_LIB=$(PATHS_TILE_VIEWS)/chest_tile_$$role.lib \
+	    PATHS_TILE_NETLIST=$(PATHS_TILE_NETLIST) PATHS_TILE_SPEF=$(PATHS_TILE_SPEF) \
+	      timeout 7200 sta -no_init -no_splash -threads 4 -exit scripts/tile_paths.tcl \
+	      >$(PATHS_DIR)/$${run}_$$side.log 2>&1 \
+	      || { failed=1; echo "$$run: $$side session stopped"; tail -n 3 $(PATHS_DIR)/$${run}_$$side.log; }; \
+	  done; \
+	  tclsh scripts/compare_tile_paths.tcl $(PATHS_DIR)/$${run}_view.tsv $(PATHS_DIR)/$${run}_flat.tsv \
+	    >$(PATHS_DIR)/$$run.rpt || failed=1; \
+	  sed -n '1,/^$$/d; /^$$/q; p' $(PATHS_DIR)/$$run.rpt; \
+	  tail -n 1 $(PATHS_DIR)/$$run.rpt; \
+	done; \
+	exit $$failed
+
+# The committed case compares cleanly. Each bad copy must then be refused
+# for its own reason, so each log is searched for it as well.
+PATHS_CASE    := tests/cases/tile_paths
+PATHS_BAD_DIR ?= build/test/tile_paths
+
+tile-paths-refuses-bad:
+	rm -rf $(PATHS_BAD_DIR)
+	mkdir -p $(PATHS_BAD_DIR)
+	tclsh scripts/compare_tile_paths.tcl $(PATHS_CASE)/view.tsv $(PATHS_CASE)/flat.tsv >$(PATHS_BAD_DIR)/good.log
+	tail -n 1 $(PATHS_BAD_DIR)/good.log | grep -qx 'TILE PATHS COMPARED'
+
+	sed 's/^\(row\tto_tile\thold\tu_tile_3\/in_valid\t\)105.700/\1105.7 ps/' $(PATHS_CASE)/flat.tsv >$(PATHS_BAD_DIR)/unparsed.tsv
+	sed '/^end$$/d' $(PATHS_CASE)/flat.tsv >$(PATHS_BAD_DIR)/unfinished.tsv
+	sed 's/^\(meta\tcorner\t\)SS$$/\1FF/' $(PATHS_CASE)/flat.tsv >$(PATHS_BAD_DIR)/corner.tsv
+	sed '/^row\tto_spine\tsetup\tbus_data\[91\]/p' $(PATHS_CASE)/flat.tsv >$(PATHS_BAD_DIR)/twice.tsv
+	grep -v '^row' $(PATHS_CASE)/flat.tsv >$(PATHS_BAD_DIR)/empty.tsv
+	for name in unparsed unfinished corner twice empty; do \
+	  ! cmp -s $(PATHS_CASE)/flat.tsv $(PATHS_BAD_DIR)/$$name.tsv || { echo "$$name: copy not changed"; exit 1; }; \
+	  ! tclsh scripts/compare_tile_paths.tcl $(PATHS_CASE)/view.tsv $(PATHS_BAD_DIR)/$$name.tsv >$(PATHS_BAD_DIR)/$$name.log; \
+	done
+	! tclsh scripts/compare_tile_paths.tcl $(PATHS_CASE)/view.tsv $(PATHS_BAD_DIR)/absent.tsv >$(PATHS_BAD_DIR)/missing.log
+	grep -q "^problem: .*/unparsed.tsv:[0-9]*: cannot parse" $(PATHS_BAD_DIR)/unparsed.log
+	grep -q '^problem: .*/unfinished.tsv: no end line$$' $(PATHS_BAD_DIR)/unfinished.log
+	grep -q '^problem: the tables time corner SS and FF$$' $(PATHS_BAD_DIR)/corner.log
+	grep -q '^problem: .*/twice.tsv:[0-9]*: to_spine setup bus_data\[91\].* given twice$$' $(PATHS_BAD_DIR)/twice.log
+	grep -q '^problem: .*/empty.tsv: no rows$$' $(PATHS_BAD_DIR)/empty.log
+	grep -q '^problem: .*/absent.tsv: missing or empty$$' $(PATHS_BAD_DIR)/missing.log
+	for name in unparsed unfinished corner twice empty missing; do \
+	  tail -n 1 $(PATHS_BAD_DIR)/$$name.log | grep -q '^TILE PATHS FAIL: ' || { echo "$$name: no verdict"; exit 1; }; \
+	done
+	@echo "TILE PATHS REFUSES BAD PASS"
+
+# ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
 

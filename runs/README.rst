@@ -341,3 +341,11 @@ own wire estimates.
      -
      - 0
      - 5669.7 (top)
+   * - chest_top rebuilt on the release 1.1 tile views, tile-to-spine and spine-to-tile paths through the views against flat, func at SS and FF (tile_spine_paths)
+     - STA comparison, 8 tiles, view and flat
+     - +62.7 view, +49.3 flat (tile to spine); +33.0 view, +7.6 flat (spine to tile)
+     -
+     - -0.4 view, +5.2 flat (tile to spine, FF)
+     -
+     -
+     -

@@ -260,6 +260,7 @@ tile-paths:
 	  done; \
 	  tclsh scripts/compare_tile_paths.tcl $(PATHS_DIR)/$${run}_view.tsv $(PATHS_DIR)/$${run}_flat.tsv \
 	    >$(PATHS_DIR)/$$run.rpt || failed=1; \
+	  echo "$$mode at $$corner, view less flat (ps)"; \
 	  sed -n '1,/^$$/d; /^$$/q; p' $(PATHS_DIR)/$$run.rpt; \
 	  tail -n 1 $(PATHS_DIR)/$$run.rpt; \
 	done; \

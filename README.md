@@ -116,6 +116,7 @@ installed; the model and its case generator use the Python standard library.
 | `make pictures` | Placement pictures of both levels and the finished top under `runs/` |
 | `make flat-timing` | Flat timing of both levels in OpenSTA, all eight contexts, SS and FF, func and shift |
 | `make flat-refuses-free-scan` | Shows flat timing refusing constraints that leave `scan_en` free in the func mode |
+| `make tile-paths` | Paths between the tiles and the spine timed through the tile's views, as the top's sign-off reads them, and flat, compared endpoint by endpoint and tile input by tile input (run record Tile and Spine Paths) |
 | `make scan-shift SCAN_LEVEL=tile` or `top` | Scan shift simulation of every chain of a final netlist |
 | `make ir-shares` | IR drop of each level against its share, read from sign-off's reports |
 | `make signoff` | Every level to GDS, the whole sign-off, and the checks above |

@@ -212,10 +212,11 @@ check that covers each.
      - ``make check-tile-liberty``; the rebuilt top's tile-to-spine paths
        against flat timing
      - open: every tile clock-to-output arc is underated and ``make
-       check-tile-liberty`` passes (runs/timing_views.rst), but on the
-       rebuilt top sign-off reads hold at FF out of ``u_tile_2`` at
-       -0.36 ps where flat timing reads +5.2 ps, and the paths have not
-       been compared one by one
+       check-tile-liberty`` passes, so no derate is counted twice, but on
+       the rebuilt top ``make tile-paths`` reads tile-to-spine setup 11 to
+       17 ps better than flat timing and hold 5 to 14 ps worse, because
+       the views hold an ideal edge at ``clk`` and the top delivers 56 to
+       76 ps at SS (run record Tile and Spine Paths)
    * - R14
      - High
      - Judged against sign-off's port slacks, a correct view fails,

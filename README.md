@@ -92,6 +92,11 @@ no longer touch the clock tree (runs/top_spef_arrival.rst). Open:
   (limit 60 ps) and hold at FF -0.36 ps on two tile-to-spine endpoints
   (runs/timing_views.rst, section 5), then the clean `make signoff` of
   release 1.1.
+- The views hold an ideal edge at `clk` and one check value per data
+  input, so on the rebuilt top they read tile-to-spine setup 11 to 17 ps
+  better than flat timing and hold 5 to 14 ps worse, and spine-to-tile
+  paths with slow edges up to 66 ps better for setup
+  (runs/tile_spine_paths.rst). Flat timing, which passes, stays the proof.
 - The top's post-route hold repair works to a 20 ps margin, and its
   cleanup routing stage had no work in either build. Both are kept for
   release 1.1.

@@ -17,10 +17,11 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # SS ones have (STA-1111), and the memory views serve every corner from one
 # file (STA-1140). Both warnings come once per cell and are silenced.
 proc read_corner_libs {corners {block_libs {}}} {
-  global platform_dir vt_flavours macro_masters
+  global platform_dir vt_flavours macro_masters loaded_corners
   set lib_dir $platform_dir/lib/NLDM
   suppress_msg 1111 1140
   define_corners {*}$corners
+  set loaded_corners $corners
   foreach corner $corners {
     foreach vt $vt_flavours {
       foreach lib [list \
@@ -38,6 +39,19 @@ proc read_corner_libs {corners {block_libs {}}} {
     if {[dict exists $block_libs $corner]} {
       read_liberty -corner $corner [dict get $block_libs $corner]
     }
+  }
+}
+
+# Parasitics are read once for each corner loaded. With SS and FF loaded,
+# one read_spef without -corner read the routed top's hold at FF 5.8 ps
+# better than sign-off on a tile-to-spine path (+5.48 ps against -0.36 ps,
+# u_tile_2/out_data[98] to the result collector), and the post-route hold
+# repair then left that path unrepaired. Read for each corner, the same
+# session gives sign-off's figure.
+proc read_corner_spef {spef_file} {
+  global loaded_corners
+  foreach corner $loaded_corners {
+    read_spef -corner $corner $spef_file
   }
 }
 

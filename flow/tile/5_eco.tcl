@@ -19,7 +19,7 @@ read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 read_constraints $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
-read_spef $build_dir/5_route.spef
+read_corner_spef $build_dir/5_route.spef
 report_corner_timing before $report_file
 
 set former   [swap_setup_paths 10.0 0.20 6]

@@ -239,6 +239,103 @@ proc reattach_far_leaves {limit} {
 set far_leaves [reattach_far_leaves 100.0]
 puts "Far leaves   $far_leaves hung on a nearer branch buffer"
 
+# The sink clustering left one register of a leaf 149 um from its leaf
+# buffer (far_cfg_clear[6], on a leaf whose other seven sinks stand within
+# 40 um), and the routed wire gave it a clock slew of 249.5 ps at TT, where
+# sign-off allows 60 ps. A sink further than 75 um from its leaf buffer is
+# hung instead on the nearest leaf buffer of the same tree, if that is less
+# than half as far. The leaves of one tree are balanced to one another, so
+# the move changes the sink's arrival by a few picoseconds only. A sink with
+# no such leaf (far_cfg_clear[6] has none within 75 um) is reached through
+# repeaters on the line from its leaf buffer, one every 50 um counted from
+# the sink, so that no stretch of the wire is longer than that; the
+# register is then clocked later by the repeaters' delay, which the repair
+# after the tree sees.
+proc repeat_to_sink {leaf iterm far} {
+  global far_sink_repeaters
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set load $iterm
+  lassign [inst_centre $leaf] x0 y0
+  lassign [inst_centre [$iterm getInst]] x1 y1
+  set count [expr {int(ceil($far / 50.0)) - 1}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set share [expr {50.0 * $step / $far}]
+    set x [um [expr {$x1 + ($x0 - $x1) * $share}]]
+    set y [um [expr {$y1 + ($y0 - $y1) * $share}]]
+    set name far_sink_repeater_[incr far_sink_repeaters]
+    insert_buffer \
+      -buffer_cell BUFx12_ASAP7_75t_L \
+      -load_pins [list $pin_name] \
+      -location [list $x $y] \
+      -buffer_name $name \
+      -net_name ${name}_clock
+    # insert_buffer appends a number to the names given, so the repeater
+    # is found as the new driver of the load.
+    set driver [[$load getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ${name}* [[$driver getInst] getName]]} {
+      utl::error FLW 33 "Repeater $name was not inserted ahead of $pin_name\
+        (its driver is [expr {$driver eq "NULL" ? "none" : [[$driver getInst] getName]}])."
+    }
+    set repeater [$driver getInst]
+    [[$repeater findITerm Y] getNet] setSigType CLOCK
+    set load [$repeater findITerm A]
+    set pin_name [$repeater getName]/A
+  }
+  return $count
+}
+set far_sink_repeaters 0
+
+proc reattach_far_sinks {limit} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      set tree [expr {[regexp {_(axi_clk|port_clock)$} [$inst getName] -> name] ? $name : "clk"}]
+      dict lappend leaves $tree $inst
+    }
+  }
+  set moved 0
+  foreach tree [dict keys $leaves] {
+    foreach leaf [dict get $leaves $tree] {
+      foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set sink [$iterm getInst]
+        set far [inst_distance $leaf $sink]
+        if {$far <= $limit} {
+          continue
+        }
+        set nearest ""
+        set near $far
+        foreach candidate [dict get $leaves $tree] {
+          set distance [inst_distance $candidate $sink]
+          if {$distance < $near} {
+            set nearest $candidate
+            set near $distance
+          }
+        }
+        if {$nearest eq "" || $near > $far / 2} {
+          set added [repeat_to_sink $leaf $iterm $far]
+          puts [format "Far sink     %s: %.0f um from %s, %d repeaters" \
+            [$sink getName] $far [$leaf getName] $added]
+          incr moved
+          continue
+        }
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+        puts [format "Far sink     %s: from %s (%.0f um) to %s (%.0f um)" \
+          [$sink getName] [$leaf getName] $far [$nearest getName] $near]
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
+set far_sinks [reattach_far_sinks 75.0]
+puts "Far sinks    $far_sinks hung on a nearer leaf buffer or reached through repeaters"
+
 # ----------------------------------------------------------------------------
 # Port register branch
 # ----------------------------------------------------------------------------

@@ -21,7 +21,7 @@ read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-read_spef $build_dir/5_route.spef
+read_corner_spef $build_dir/5_route.spef
 
 # The constraints are read again on the parasitics, because the port
 # budgets take as reference the register nearest the mean arrival, chosen

@@ -37,7 +37,7 @@ read_constraints constraints/chest_top_shift.sdc
 suppress_msg 1521
 set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter "lib_pin_name==SE"]
 set_propagated_clock [all_clocks]
-read_spef $build_dir/5_route.spef
+read_corner_spef $build_dir/5_route.spef
 
 # The constraints are read again on the parasitics, because the port
 # budgets take as reference the register nearest the mean arrival, chosen
@@ -223,6 +223,6 @@ write_db $build_dir/5_fix.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/5_fix.spef
-read_spef $build_dir/5_fix.spef
+read_corner_spef $build_dir/5_fix.spef
 report_corner_timing fix $report_file
 report_stage_area fix $report_file

@@ -121,6 +121,6 @@ write_db $build_dir/5_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/5_route.spef
-read_spef $build_dir/5_route.spef
+read_corner_spef $build_dir/5_route.spef
 report_corner_timing route $report_file
 report_stage_area route $report_file

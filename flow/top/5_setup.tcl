@@ -60,7 +60,7 @@ set_false_path -to   [get_clocks axi_clk]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/5_setup_before.spef
-read_spef $build_dir/5_setup_before.spef
+read_corner_spef $build_dir/5_setup_before.spef
 
 # The constraints are read again on the parasitics, because the port
 # budgets take as reference the register nearest the mean arrival, chosen

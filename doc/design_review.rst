@@ -211,12 +211,17 @@ check that covers each.
        block's own (Integration Notes, section 10.2).
      - ``make check-tile-liberty``; the rebuilt top's tile-to-spine paths
        against flat timing
-     - open: every tile clock-to-output arc is underated and ``make
-       check-tile-liberty`` passes, so no derate is counted twice, but on
-       the rebuilt top ``make tile-paths`` reads tile-to-spine setup 11 to
-       17 ps better than flat timing and hold 5 to 14 ps worse, because
-       the views hold an ideal edge at ``clk`` and the top delivers 56 to
-       76 ps at SS (run record Tile and Spine Paths)
+     - closed: every tile clock-to-output arc is underated and ``make
+       check-tile-liberty`` passes. On the rebuilt top ``make tile-paths``
+       reads tile-to-spine setup 11 to 17 ps better than flat timing and
+       hold 5 to 14 ps worse, because the views hold an ideal edge at
+       ``clk`` and the top delivers 56 to 76 ps at SS. With the tile-alone
+       transition assigned at each tile's clock loads, flat timing of
+       release 1.0's top came within -2.0 to +1.8 ps of the corrected views
+       on the same paths (run record Tile and Spine Paths, section 4.1),
+       where a derate counted twice would show about
+       25 ps. The clock transition stays a known weakness of the views
+       (Integration Notes, section 10.4)
    * - R14
      - High
      - Judged against sign-off's port slacks, a correct view fails,

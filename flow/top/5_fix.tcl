@@ -118,8 +118,19 @@ puts "Tie cells    $split added, one beside each load of [llength $shared] share
 # ----------------------------------------------------------------------------
 
 # Slews over the limit on the extracted wires are repaired first (0.353 ns
-# at a placement buffer's input in the first run of this stage).
-repair_design -slew_margin 10
+# at a placement buffer's input in the first run of this stage). The limit
+# is taken without margin. Read with one read_spef for both corners, the
+# routed det_ready trunk (net11311, a BUFx24 with 90 loads) read 275.3 ps
+# at its farthest load at SS; read for each corner, as sign-off reads it,
+# 303.7 ps. That is within the 320 ps limit but over the 288 ps of a 10%
+# margin, and in the clean build of 622c476 the repair put a BUFx24 (RVT)
+# beside the trunk's driver for 88 of the loads. In the func mode at SS,
+# det_ready to spare_data[177] went from +26.9 ps before this stage to
+# -87.7 ps after it and the cleanup routing (43.9 ps in the new buffer,
+# 67.6 ps more to the NAND at the far end), and the setup ECO left
+# -50.1 ps. With the one read, a 10% margin had worked to about the limit
+# as the corners read it.
+repair_design -slew_margin 0
 repair_timing -hold -hold_margin 20 -max_buffer_percent 10
 detailed_placement
 check_placement

@@ -349,3 +349,11 @@ own wire estimates.
      -
      -
      -
+   * - make signoff SIGNOFF_FLAGS=--record from a clean clone of 622c476: tile SIGNOFF PASS and signoff run --release PASS; top SIGNOFF FAIL on setup at SS and slew, from one buffer that the post-route repair put on the det_ready trunk (release_1_1_build)
+     - 6 sign-off (both levels)
+     - -50.7 (top, det_ready)
+     - -1,234
+     - +12.2 (top, FF)
+     - 0
+     - 0
+     - 5654.6 (top)

@@ -1,0 +1,217 @@
+=====================================================
+Release 1.1 Build: make signoff of 622c476
+=====================================================
+
+1. Changes Ahead of the Run
+===========================
+
+The top rebuilt on the corrected tile views (run record Timing Views of
+Release 1.1, section 5) missed two of sign-off's timing checks. Both were
+traced to the flow, and commit 622c476 mends them.
+
+- Hold at FF, -0.36 ps on ``u_tile_2/out_data[98]`` to
+  ``u_result_collector.entry_data[226]``, where the flow's hold repair had
+  read +5.5 ps. The stages that load SS and FF together read the SPEF with
+  one ``read_spef`` for both corners. An OpenROAD session of the rebuilt
+  top's final database read that path's hold at FF as +5.48 ps with one
+  read and as -0.36 ps, sign-off's figure, with ``read_spef -corner`` for
+  each corner; setup and hold at SS read the same either way (+68.90 ps
+  on the same endpoint). ``read_corner_spef`` (``flow/backend_common.tcl``)
+  now reads the parasitics once per loaded corner in every routed stage
+  of both levels. On the tile's routed database it moves the threshold
+  ECO's reading of hold at FF from 11.0 to 12.2 ps, and the stage swaps
+  the same 35 cells.
+- Clock slew at TT, 249.5 ps on ``far_cfg_clear[6]`` against the limit
+  of 60 ps. The sink clustering hung that register on
+  ``clkbuf_leaf_89_clk``, 150 um away, and no other leaf buffer of the
+  ``clk`` tree stands within 75 um of it. ``4_cts`` now hangs a register
+  that lies over 75 um from its leaf buffer on a nearer leaf of its tree,
+  or reaches it through repeaters every 50 um. On the rebuilt placement
+  one register needed it, and got two repeaters; the stage's setup at SS
+  moved from +9.4 to +10.1 ps.
+
+2. Run
+======
+
+Commit 622c476 was cloned afresh beside the locked limits, with an empty
+build folder and an empty home, and ``make signoff
+SIGNOFF_FLAGS=--record`` started at 14:02:06 UTC at the default of 8
+threads. It built both levels to GDS, the top's SPEF and every hand-off
+view by 17:57:02 (3 hours 55 minutes). The following table gives the time
+of each stage from the logs' time stamps, beside the release 1.0 build
+(run record Release Sign-off). The top's views are now prerequisites of
+``make signoff`` and count in the build (7.5 minutes); release 1.0's run
+built them beside its scripts.
+
+==========================================  =======  =======
+Stage (minutes)                             7760822  622c476
+==========================================  =======  =======
+Tile synthesis, floorplan                   0.9      1.3
+Tile placement                              6.3      8.4
+Tile clock tree                             2.5      3.5
+Tile routing                                32.1     41.9
+Tile threshold ECO, finish, views           4.1      6.3
+Top synthesis, floorplan                    0.8      0.7
+Top placement                               14.3     11.9
+Top clock tree, hold, shift hold            6.4      7.1
+Top routing                                 34.7     41.5
+Top threshold ECO (``5_eco``)               0.4      0.5
+Top hold repair (``5_fix``)                 31.7     67.9
+Top cleanup routing (``5_clean``)           0.1      31.3
+Top setup ECO, finish, GDS, SPEF, views    2.8      12.9
+Build in all                                137      235
+==========================================  =======  =======
+
+The tile's stage reports equal those of release 1.0 apart from the hold
+at FF that its routing and ECO stages read (12.2 and 11.0 ps, against
+11.0 and 10.0 ps): the ECO swapped the same 35 cells and swapped 18 of
+them back.
+
+3. Top Stages Against Release 1.0
+=================================
+
+Each stage's own report, in the mode that the stage repairs: func for the
+clock tree, hold, routing and setup stages, shift for ``4_shift`` and
+``5_fix``. Setup is at SS.
+
+=======================  ================================  ================================
+Stage                    7760822 (release 1.0)             622c476
+=======================  ================================  ================================
+``4_cts``                setup +8.6 ps, hold at SS         setup +10.1 ps, hold at SS
+                         +25.0 ps; 37,679 cells            +25.0 ps; 37,593 cells
+``4_hold`` (func)        2,273 hold buffers; setup         2,400 hold buffers; setup
+                         +10.7 ps, hold at FF +14.9 ps     +10.3 ps, hold at FF +15.0 ps
+``4_shift``              197 hold buffers; hold at FF      212 hold buffers; hold at FF
+                         +15.0 ps                          +15.0 ps
+``5_route``              setup -2.7 ps, hold at SS         setup -2.5 ps, hold at SS
+                         -3.3 ps; 40,372 cells             +13.3 ps; 40,435 cells
+``5_eco``                397 cells to SLVT (2.4%)          42 cells to SLVT (1.5%)
+``5_fix`` (shift)        hold at FF -2.8 ps before,        hold at FF +2.4 ps before,
+                         +12.5 ps after; 1,817 hold and    +12.6 ps after; 1,698 hold and
+                         10 slew buffers; 0 router         13 slew buffers; 401 router
+                         violations                        violations
+``5_clean``              nothing to do                     401 markers, 5,591 nets routed
+                                                           again, 0 violations
+``5_setup``              setup -13.5 ps before; 63 cells   setup -87.1 ps before; 73 cells
+                         to SLVT; -2.8 ps after            to SLVT; -50.1 ps after
+Final cells, SLVT        42,202; 2.5%                      42,149; 1.7%
+=======================  ================================  ================================
+
+4. Setup Lost in the Hold Repair
+================================
+
+``5_setup`` began at -87.1 ps, where the same stage of release 1.0 began at
+-13.5 ps and the rebuilt top of run record Timing Views of Release 1.1 at
+0.0 ps. An OpenSTA session in the func mode at SS, with the parasitics
+read for the corner, gave the following for ``det_ready`` to
+``u_result_collector.spare_data[177]``.
+
+=======================================  ====================  ====================
+Point                                    ``5_eco`` database,   ``5_clean`` database,
+                                         routed SPEF           its SPEF
+=======================================  ====================  ====================
+``place11311`` (``BUFx24``, SLVT)        38.7 ps, 89 loads     35.2 ps, 2 loads
+``wire20100`` (``BUFx24``, RVT)          none                  43.9 ps, 88 loads
+``_44911_`` (``NAND2x1``) with its wire  109.4 ps              177.0 ps
+Slack                                    +26.9 ps              -87.7 ps
+=======================================  ====================  ====================
+
+``wire20100`` came from the repair stage's ``repair_design -slew_margin
+10``. Read for each corner, the det_ready trunk ``net11311`` reaches its
+farthest load at 303.7 ps at SS: within the Liberty limit of 320 ps, but
+over the 288 ps that a 10% margin aims at. Read with one ``read_spef``, as
+every build before this one read it, the same net reads 275.3 ps, so the
+margin had worked to about the limit. The repair put its buffer beside the
+trunk's driver, so the whole trunk gained a stage, and the new net's wire
+to the far loads came out slower. 55 endpoints miss setup at SS before the
+setup ECO, 51 of them from ``det_ready``.
+
+The repair stage now takes the Liberty limit without margin (``5_fix``,
+main after 622c476), since it reads the parasitics as sign-off does.
+
+5. Sign-off
+===========
+
+The record run's sign-off gave the following verdicts (tile from 17:58,
+top to 19:04).
+
+.. code-block:: text
+
+   SIGNOFF PASS chest_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL chest_top (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The tile's figures equal release 1.0's. The top's two failures both lie on
+the ``det_ready`` trunk of section 4:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.050747 ns (at least 0), det_ready to u_result_collector.spare_data[40]$_DFFE_PP_/D; 40 of 11343 endpoints miss, by 1.234 ns in all
+   fail slew/func/SS: 43 pins over; worst _44887_/B 0.3567 ns (at most 0.32), _45180_/A2 0.3566 ns (at most 0.32)
+   fail slew/func/TT: 45 pins over; worst _44887_/B 0.3711 ns (at most 0.32), _45180_/A2 0.371 ns (at most 0.32)
+   fail slew/func/FF: 60 pins over; worst _44887_/B 0.3993 ns (at most 0.32), _45180_/A2 0.3992 ns (at most 0.32)
+
+The shift mode fails the same slews. So the repair's buffer did not even
+mend the slew it was put in for: the far loads of the new net read 357 ps
+at SS, where the trunk's farthest load read 303.7 ps before the repair.
+
+The two misses of the earlier rebuilt top are gone. Clock slew at TT is
+43.5 ps on ``u_control_registers.read_address[1]`` (limit 60 ps, 0 of
+5,039 pins over), and hold at FF is +12.2 ps in both modes, on
+``u_tile_2/out_data[89]`` to ``u_result_collector.entry_data[217]``, where
+the repair stage read +12.6 ps in the shift mode. The following table gives
+the top's other figures beside release 1.0's.
+
+==========================  ==============  ==============
+Figure                      7760822         622c476
+==========================  ==============  ==============
+Setup at SS, func           0.0 ps (latch)  -50.7 ps
+Setup at TT, FF, func       +35.9, +83.3    +18.4, +43.0 ps
+Hold at SS, func, shift     +38.7, +38.6    +17.0, +17.0 ps
+Hold at FF, func, shift     +18.6, +13.8    +12.2, +12.2 ps
+Clock slew at TT            58.5 ps         43.5 ps
+Mean clk arrival, SS, FF    635.1, 413.6    714.4, 437.5 ps
+Cells, cell area            42,202,         42,149,
+                            5,671.9 um2     5,654.6 um2
+Wire length                 583,139 um      581,674 um
+Power                       646.75 mW       646.56 mW
+IR drop                     1.25%           1.25%
+==========================  ==============  ==============
+
+``--record`` wrote these figures to the run's copy of runs/signoff.csv.
+They belong to a build that fails, so the committed record keeps release
+1.0's rows.
+
+6. Release Bars of the Tile
+===========================
+
+The tile's ``signoff run --release`` first started at 17:45:05 from the
+same clone, before ``make signoff`` had written the tile's GDS, and
+failed ``drc`` and ``lvs`` for want of that file (27 passed). It ran
+again from 18:02:58 to 18:25:50, in ``build/signoff_release/chest_tile``,
+beside the record run's tile sign-off, with ``-j 4``:
+
+.. code-block:: text
+
+   SIGNOFF PASS chest_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ``record`` check compared the tile's figures with runs/signoff.csv as
+committed, and the record run then wrote the tile's rows unchanged
+(setup +2.55 ps, hold +16.46 ps, 51,193 synthesised cells).
+
+7. Result
+=========
+
+The build is no release. The tile signs off and passes its release bars;
+the top misses setup at SS by 50.7 ps and the slew limit on the
+``det_ready`` trunk, both from one buffer of the post-route repair. The
+repair's slew margin is removed in the flow (section 4), and the repair
+stage was started again on this build's routed database
+(``5_eco.odb``) with the change, at 6 threads in a scratch folder: it
+found 2 slew violations where this run found 13, and put in 1,698 hold
+buffers for 1,693 endpoints, as this run did. Its routing, the later
+stages and their sign-off had not ended when this record was written,
+and the next clean ``make signoff`` is the test of the change.
+
+The project scripts of ``make signoff`` ran after the sign-off runs;
+their results, among them both view checks on this build's views, are not
+in this record.

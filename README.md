@@ -27,11 +27,15 @@ times its block as the block's own timing does (doc/integration.rst,
 section 10), judges them with `make check-tile-liberty` and `make
 check-top-liberty`, and rebuilds the top on the tile's corrected views.
 Release 1.0's views fail both checks (323 of 325 tile ports and 705 of
-715 top ports outside the rule). The rebuilt tile's views pass. The top,
-rebuilt in the release build's folder, misses sign-off's clock slew at
-TT on one register and hold at FF by 0.36 ps on two endpoints
-(runs/timing_views.rst), so release 1.1 has not yet been built from a
-clean clone. The figures below are release 1.0's.
+715 top ports outside the rule). The rebuilt tile's views pass. A clean
+`make signoff` of 622c476 (runs/release_1_1_build.rst) gave SIGNOFF PASS
+for the tile, and `signoff run --release` passed on the tile. Its top
+failed sign-off on setup at SS (-50.7 ps) and on the slew limit, both on
+the `det_ready` trunk, where the post-route repair, now reading the
+parasitics for each corner, had put a buffer for a slew within the
+limit. The repair now takes the slew limit without margin, and release
+1.1 waits for a clean build with that change. The figures below are
+release 1.0's.
 
 The released top is the third pass's (runs/third_pass.rst), whose denser
 M7, M8 and M9 grid brought its IR drop from 4.40% to 1.25%, with the
@@ -85,21 +89,28 @@ Figures that rest on the memories' typical-only Liberty are estimates.
 Closed at release 1.0: sign-off of both levels from one clean build, every
 project script, the release bars, the hand-off views (`make handoff`) and
 the integration notes (doc/integration.rst). Closed since: the timing
-views of both levels and their checks, and the routed setup swaps, which
-no longer touch the clock tree (runs/top_spef_arrival.rst). Open:
+views of both levels and their checks; the routed setup swaps, which no
+longer touch the clock tree (runs/top_spef_arrival.rst); the flow's
+reading of hold at FF, 5.8 ps better than sign-off's on tile-to-spine
+paths until each corner read the SPEF for itself; and the clock slew of
+a register 150 um from its leaf buffer (runs/release_1_1_build.rst,
+section 1). Open:
 
-- The rebuilt top: clock slew 249.5 ps at TT on `far_cfg_clear[6]`
-  (limit 60 ps) and hold at FF -0.36 ps on two tile-to-spine endpoints
-  (runs/timing_views.rst, section 5), then the clean `make signoff` of
-  release 1.1.
+- The top's post-route hold repair buffered the `det_ready` trunk for a
+  slew within the limit, and the clean build of 622c476 failed sign-off
+  on setup at SS (-50.7 ps) and on slew (43 pins at SS, up to 357 ps)
+  there (runs/release_1_1_build.rst, sections 4 and 5); the repair now
+  takes the limit without margin. A clean `make signoff` with that change,
+  the record, the release bars of the top and the release notes of 1.1
+  follow.
 - The views hold an ideal edge at `clk` and one check value per data
   input, so on the rebuilt top they read tile-to-spine setup 11 to 17 ps
   better than flat timing and hold 5 to 14 ps worse, and spine-to-tile
   paths with slow edges up to 66 ps better for setup
   (runs/tile_spine_paths.rst). Flat timing, which passes, stays the proof.
-- The top's post-route hold repair works to a 20 ps margin, and its
-  cleanup routing stage had no work in either build. Both are kept for
-  release 1.1.
+- The top's post-route hold repair works to a 20 ps hold margin, and in
+  the clean build of 622c476 its routing left 401 violations that the
+  cleanup stage mended in 31 minutes.
 - The memories have typical-only views and no layout.
 
 ## Building and testing

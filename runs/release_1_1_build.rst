@@ -198,20 +198,50 @@ The ``record`` check compared the tile's figures with runs/signoff.csv as
 committed, and the record run then wrote the tile's rows unchanged
 (setup +2.55 ps, hold +16.46 ps, 51,193 synthesised cells).
 
-7. Result
+7. Project Scripts
+==================
+
+The scripts ran after both sign-off runs, from 19:04. ``make signoff``
+ended at 19:35:45 with exit status 2 and ``make signoff: failed: chest_top
+flat-timing``, 5 hours 31 minutes after its start.
+
+===========================  ========  ==============================================
+Script                       Result    Figure
+===========================  ========  ==============================================
+``make xcheck``              PASS      no control output unknown in 4,112 cycles
+``make latency``             PASS      wait 18 of 32, input 6 of 6, output 5 of 5;
+                                       17 clock gates passed no edge while closed
+``make check-floorplan``     PASS      every item of tile and top
+``make flat-timing``         FAIL      SS func: setup -50.7 ps in chest_top, the
+                                       ``det_ready`` paths of section 5; SS shift,
+                                       FF func and FF shift PASS
+``make ir-shares``           PASS      tile 0.449%, top 1.249%, sum 1.699% of 3%
+``make check-tile-liberty``  PASS      1,950 port checks, 0 outside the rule, every
+                                       view within 0.3 ps below its reference
+``make check-top-liberty``   PASS      4,290 port checks, 0 outside the rule, every
+                                       view within 0.6 ps below its reference
+                                       (``det_ready`` -4.6 ps in both at SS)
+``make slvt-tile``           PASS      0.52% SLVT cells of 25%
+``make slvt-top``            PASS      1.66% SLVT cells of 25%
+``make scan-shift`` (tile)   PASS      4 chains, 7,588 flops
+``make scan-shift`` (top)    PASS      8 chains, 65,727 flops
+===========================  ========  ==============================================
+
+Both view checks thus pass on the views of a clean ``make signoff`` at a
+committed state (622c476). The top's reference reads ``det_ready`` at
+-4.6 ps of setup at SS, since the top's own timing misses there, and its
+view reads the same.
+
+8. Result
 =========
 
-The build is no release. The tile signs off and passes its release bars;
-the top misses setup at SS by 50.7 ps and the slew limit on the
-``det_ready`` trunk, both from one buffer of the post-route repair. The
-repair's slew margin is removed in the flow (section 4), and the repair
-stage was started again on this build's routed database
-(``5_eco.odb``) with the change, at 6 threads in a scratch folder: it
-found 2 slew violations where this run found 13, and put in 1,698 hold
-buffers for 1,693 endpoints, as this run did. Its routing, the later
-stages and their sign-off had not ended when this record was written,
-and the next clean ``make signoff`` is the test of the change.
-
-The project scripts of ``make signoff`` ran after the sign-off runs;
-their results, among them both view checks on this build's views, are not
-in this record.
+The build is no release. The tile signs off, passes its release bars and
+its view check; the top misses setup at SS by 50.7 ps and the slew limit
+on the ``det_ready`` trunk, both from one buffer of the post-route repair,
+and its views pass their check. The repair's slew margin is removed in
+the flow (section 4). The stage's inputs in a clean build of that change
+equal this build's, since every stage ahead of it is unchanged, so the
+repair stage was started again on this build's routed database
+(``5_eco.odb``) with the change, at 8 threads in a scratch folder. Section
+9 gives how far it came. The next clean ``make signoff`` is the test of
+the change.

@@ -29,7 +29,9 @@ check-top-liberty`, and rebuilds the top on the tile's corrected views.
 Release 1.0's views fail both checks (323 of 325 tile ports and 705 of
 715 top ports outside the rule). The rebuilt tile's views pass. A clean
 `make signoff` of 622c476 (runs/release_1_1_build.rst) gave SIGNOFF PASS
-for the tile, and `signoff run --release` passed on the tile. Its top
+for the tile, `signoff run --release` passed on the tile, and both view
+checks passed on that build's views (1,950 tile and 4,290 top port
+checks, none outside the rule). Its top
 failed sign-off on setup at SS (-50.7 ps) and on the slew limit, both on
 the `det_ready` trunk, where the post-route repair, now reading the
 parasitics for each corner, had put a buffer for a slew within the

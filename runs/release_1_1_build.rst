@@ -245,3 +245,38 @@ repair stage was started again on this build's routed database
 (``5_eco.odb``) with the change, at 8 threads in a scratch folder. Section
 9 gives how far it came. The next clean ``make signoff`` is the test of
 the change.
+
+9. The Repair Stage Without Slew Margin
+=======================================
+
+``flow/top/5_fix.tcl`` of 0434d9b ran on this build's ``5_eco.odb``,
+``5_route.spef`` and tile views in a scratch folder at 8 threads, from
+19:17 to 20:13 (two earlier starts at 6 threads, beside the record run's
+top sign-off, were stopped by the kernel's out-of-memory killer in
+detailed routing). Its report reads as follows.
+
+.. code-block:: text
+
+   before     SS    setup WNS   3054.8 ps  TNS        0.0 ps  hold WNS     13.0 ps
+   before     FF    setup WNS   3384.1 ps  TNS        0.0 ps  hold WNS      2.4 ps
+   fix        4 tie cells added, 11944 nets routed again, 364 router violations
+   fix        SS    setup WNS   3033.3 ps  TNS        0.0 ps  hold WNS     16.3 ps
+   fix        FF    setup WNS   3366.9 ps  TNS        0.0 ps  hold WNS     13.3 ps
+   fix        cells 42138, cell area 5653.4 um2
+
+``repair_design`` found 2 slew violations (13 in the clean build), and
+``repair_timing`` put in 1,698 hold buffers for 1,693 endpoints, as in the
+clean build. An OpenSTA session of the stage's database and SPEF, in the
+func mode at SS with the parasitics read for the corner, gave:
+
+- ``net11311`` still drives its 90 loads; its farthest load reads 263.6 ps
+  at SS, and no pin is over the slew limit at SS;
+- the worst ``det_ready`` path has +12.3 ps of setup (``place11303``,
+  ``BUFx10``, 75 loads, to ``_44871_``), against -87.7 ps after the clean
+  build's repair;
+- no endpoint misses setup at SS; the worst is the lockup latch
+  ``scan_lockup_axi_7`` at 0.0 ps, which borrows, as in release 1.0.
+
+The stage's routing left 364 violations, which the cleanup stage reroutes
+next. The later stages and a sign-off of this database were not run when
+this section was written.

@@ -101,8 +101,11 @@ section 1). Open:
 - The top's post-route hold repair buffered the `det_ready` trunk for a
   slew within the limit, and the clean build of 622c476 failed sign-off
   on setup at SS (-50.7 ps) and on slew (43 pins at SS, up to 357 ps)
-  there (runs/release_1_1_build.rst, sections 4 and 5); the repair now
-  takes the limit without margin. A clean `make signoff` with that change,
+  there (runs/release_1_1_build.rst, sections 4 and 5). The repair now
+  takes the limit without margin; rerun on that build's routed database,
+  it left the trunk unbuffered and every func setup path at SS met
+  (+12.3 ps on `det_ready`, section 9), and the later stages and their
+  sign-off have not been run on it. A clean `make signoff` with that change,
   the record, the release bars of the top and the release notes of 1.1
   follow.
 - The views hold an ideal edge at `clk` and one check value per data

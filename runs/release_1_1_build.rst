@@ -277,6 +277,20 @@ func mode at SS with the parasitics read for the corner, gave:
 - no endpoint misses setup at SS; the worst is the lockup latch
   ``scan_lockup_axi_7`` at 0.0 ps, which borrows, as in release 1.0.
 
-The stage's routing left 364 violations, which the cleanup stage reroutes
-next. The later stages and a sign-off of this database were not run when
-this section was written.
+The later stages then ran in the same folder at 8 threads. The cleanup
+stage mended the 364 violations (5,373 nets routed again, 0 violations,
+20:13 to 20:42), and the setup ECO read the following.
+
+.. code-block:: text
+
+   before     SS    setup WNS      0.0 ps  TNS        0.0 ps  hold WNS     15.7 ps
+   before     FF    setup WNS    108.4 ps  TNS        0.0 ps  hold WNS     14.0 ps
+   setup      16 cells swapped to SLVT, 0 of them back for hold under 5.0 ps at FF, SLVT share 1.5%
+   setup      SS    setup WNS      0.0 ps  TNS        0.0 ps  hold WNS     15.7 ps
+
+Against the clean build of 622c476 (-87.1 ps before the ECO, 73 swaps,
+-50.1 ps after) and release 1.0 (-13.5 ps before, 63 swaps, -2.8 ps
+after), the func mode at SS now reaches the ECO met. The finished
+database and SPEF were written at 20:43. Sign-off's timing group was
+started on them and had not ended when this section was written; it is
+no substitute for the clean ``make signoff``.

@@ -104,8 +104,9 @@ section 1). Open:
   there (runs/release_1_1_build.rst, sections 4 and 5). The repair now
   takes the limit without margin; rerun on that build's routed database,
   it left the trunk unbuffered and every func setup path at SS met
-  (+12.3 ps on `det_ready`, section 9), and the later stages and their
-  sign-off have not been run on it. A clean `make signoff` with that change,
+  (+12.3 ps on `det_ready`, section 9); the cleanup and setup ECO stages
+  after it read setup at SS met before any swap. Sign-off of that
+  database has not been run to its end. A clean `make signoff` with that change,
   the record, the release bars of the top and the release notes of 1.1
   follow.
 - The views hold an ideal edge at `clk` and one check value per data

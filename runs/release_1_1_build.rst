@@ -291,6 +291,18 @@ stage mended the 364 violations (5,373 nets routed again, 0 violations,
 Against the clean build of 622c476 (-87.1 ps before the ECO, 73 swaps,
 -50.1 ps after) and release 1.0 (-13.5 ps before, 63 swaps, -2.8 ps
 after), the func mode at SS now reaches the ECO met. The finished
-database and SPEF were written at 20:43. Sign-off's timing group was
-started on them and had not ended when this section was written; it is
-no substitute for the clean ``make signoff``.
+database and SPEF were written at 20:43, and ``signoff run --only timing``
+with its own ``--out`` ran on them from 20:43 to 21:04:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 537 s
+   PASS  slack        30 of 30 items passed, 538 s
+   PASS  clocks       13 of 13 items passed, 806 s
+   SIGNOFF PARTIAL chest_top (not signed off): 8 passed; not run: lock, design, ...
+
+Setup at SS in the func mode is 0.0 ps (the lockup latch borrows), hold
+at FF +14.0 ps (func) and +12.7 ps (shift), hold at SS +15.7 ps, clock
+slew at TT 42.7 ps. The other groups (drc, lvs, power, IR and the rest),
+flat timing and the view checks were not run on this database, so this
+is no substitute for the clean ``make signoff``.

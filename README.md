@@ -105,8 +105,10 @@ section 1). Open:
   takes the limit without margin; rerun on that build's routed database,
   it left the trunk unbuffered and every func setup path at SS met
   (+12.3 ps on `det_ready`, section 9); the cleanup and setup ECO stages
-  after it read setup at SS met before any swap. Sign-off of that
-  database has not been run to its end. A clean `make signoff` with that change,
+  after it read setup at SS met before any swap, and sign-off's timing
+  group passed on the finished database (setup 0.0 ps at SS where the
+  lockup latch borrows, hold +12.7 ps at FF, clock slew 42.7 ps). The
+  rest of sign-off, flat timing and the view checks were not run on it. A clean `make signoff` with that change,
   the record, the release bars of the top and the release notes of 1.1
   follow.
 - The views hold an ideal edge at `clk` and one check value per data

@@ -357,3 +357,11 @@ own wire estimates.
      - 0
      - 0
      - 5654.6 (top)
+   * - make signoff SIGNOFF_FLAGS=--record from a clean clone of 771201a, the release 1.1 build: SIGNOFF PASS at both levels, every script passed (both view checks among them), signoff run --release PASS at both levels (release_1_1_signoff)
+     - 6 sign-off (both levels)
+     - +14.7 (top, flat, worst flop path; sign-off 0.0 at the latch)
+     - 0
+     - +12.7 (top, FF, shift)
+     - 0
+     - 0
+     - 5653.4 (top)

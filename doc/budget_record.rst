@@ -204,3 +204,32 @@ contexts keep their func setup and SS hold to within 0.2 ps, hold at FF in
 to spare, moved by up to 127 ps. The top's own paths traded setup at SS
 (+9.4 to +1.2 ps) for hold at FF (+3.7 to +13.9 ps), since the port
 registers are no longer clocked late.
+
+Release 1.1 (run record Release 1.1 Sign-off) rebuilt the top from a clean
+clone of 771201a on the tile's corrected timing views, the tile's
+netlist and parasitics unchanged, and ran ``make flat-timing`` within
+``make signoff``. It gave FLAT TIMING PASS in all four runs and is now the
+final proof of the frozen budgets. The following table gives its worst
+slack in picoseconds.
+
+=============  ========  ========  ========  ========  ========  ========
+Context        SS func   SS func   SS shift  SS shift  FF func   FF shift
+               setup     hold      setup     hold      hold      hold
+=============  ========  ========  ========  ========  ========  ========
+``u_tile_0``   +10.5     +43.1     +3,555.4  +43.1     +18.5     +18.5
+``u_tile_1``   +10.5     +43.2     +3,516.4  +43.2     +18.5     +18.5
+``u_tile_2``   +10.5     +43.2     +3,491.8  +43.2     +18.5     +18.5
+``u_tile_3``   +10.5     +41.8     +3,447.8  +41.8     +18.2     +18.2
+``u_tile_4``   +10.5     +42.0     +3,323.2  +42.0     +18.5     +18.5
+``u_tile_5``   +10.5     +41.7     +3,253.4  +41.7     +18.4     +18.4
+``u_tile_6``   +10.5     +43.1     +3,195.1  +43.1     +18.5     +18.5
+``u_tile_7``   +10.5     +43.2     +2,973.8  +43.2     +18.5     +18.5
+Top's own      +14.7     +15.7     +3,336.4  +15.7     +14.0     +12.6
+=============  ========  ========  ========  ========  ========  ========
+
+Every context meets the budgets. Against release 1.0, hold at FF in
+``u_tile_2`` is back at +18.5 ps (+14.9 before), and the tile contexts'
+func setup stays at +10.5 ps, since that path lies inside the tile. The
+top's own setup at SS rose from +1.2 to +14.7 ps, its worst path now from
+``u_control_registers.pending[46]`` to ``s_axi_rdata[14]``, and its hold
+fell to +15.7 ps at SS and +12.6 ps at FF in the shift mode.

@@ -704,6 +704,8 @@ Top, after the repair stage        met          met          Sign-off's extracti
 Flat, second pass, contexts        +10.5 ps     +18.0 ps     Both levels extracted
 Top, release build                 +1.2 ps      +13.8 ps     Sign-off's extraction
 Flat, release build, contexts      +10.5 ps     +14.9 ps     Both levels extracted
+Top, release 1.1                   0.0 ps       +12.7 ps     Sign-off's extraction
+Flat, release 1.1, contexts        +10.5 ps     +18.2 ps     Both levels extracted
 =================================  ===========  ===========  ======================
 
 The routed tile met its first budgets in sign-off's whole run (run record
@@ -723,7 +725,11 @@ every context and the top's own paths. The release build puts the top's
 port registers on a clock branch of their own at the mean arrival and
 repairs hold before routing in both modes (run records Top Port Clock and
 Release Sign-off). Its hold at FF rose to +13.8 ps, and setup at SS, no
-longer helped by late port registers, is +1.2 ps.
+longer helped by late port registers, is +1.2 ps. Release 1.1 rebuilt the
+top on the tile's corrected timing views (run record Release 1.1
+Sign-off, 771201a): sign-off's setup at SS is 0.0 ps, where a scan lockup
+latch borrows, the worst flop path +14.7 ps in flat timing, and hold at
+FF +12.7 ps in the shift mode.
 
 11. Verification
 ================

@@ -22,36 +22,35 @@ compared), and every project script that it runs passed. `signoff run
 second, with `--record` alone, rebuilt nothing. `signoff/pending` is
 empty.
 
-Release 1.1 corrects the timing views of both levels, so that each view
-times its block as the block's own timing does (doc/integration.rst,
-section 10), judges them with `make check-tile-liberty` and `make
-check-top-liberty`, and rebuilds the top on the tile's corrected views.
-Release 1.0's views fail both checks (323 of 325 tile ports and 705 of
-715 top ports outside the rule). The rebuilt tile's views pass. A clean
-`make signoff` of 622c476 (runs/release_1_1_build.rst) gave SIGNOFF PASS
-for the tile, `signoff run --release` passed on the tile, and both view
-checks passed on that build's views (1,950 tile and 4,290 top port
-checks, none outside the rule). Its top
-failed sign-off on setup at SS (-50.7 ps) and on the slew limit, both on
-the `det_ready` trunk, where the post-route repair, now reading the
-parasitics for each corner, had put a buffer for a slew within the
-limit. The repair now takes the slew limit without margin, and release
-1.1 waits for a clean build with that change. The figures below are
-release 1.0's.
+Release 1.1 is the commit that adds section 3 of doc/release_notes.rst,
+whose design and flow are those of 771201a. It corrects the timing views
+of both levels, so that each view times its block as the block's own
+timing does (doc/integration.rst, section 10), judges them with `make
+check-tile-liberty` and `make check-top-liberty`, and rebuilds the top on
+the tile's corrected views. Release 1.0's views fail both checks (323 of
+325 tile ports and 705 of 715 top ports outside the rule). `make signoff
+SIGNOFF_FLAGS=--record` from a fresh clone of 771201a built both levels to
+GDS, gave SIGNOFF PASS at both levels (28 and 29 checks, the lock
+compared), and every project script that it runs passed, both view checks
+among them (runs/release_1_1_signoff.rst). `signoff run --release` then
+passed at both levels on the same build. `signoff/pending` is empty. The
+figures below are release 1.1's.
 
-The released top is the third pass's (runs/third_pass.rst), whose denser
-M7, M8 and M9 grid brought its IR drop from 4.40% to 1.25%, with the
-clock tree and hold stages of runs/top_port_clock.rst. Those give the
-port registers a branch of their own at the mean arrival, repair hold in
-both corners with setup in view and in the shift mode through the AXI
-clock gate, and read the constraints on each stage's parasitics. In the
-release run the top's repair stage routed without a violation, so the
-cleanup stage, which had rerouted 3,078 nets before, had nothing to do,
-the setup ECO swapped 63 cells to SLVT against 467, and the build took
-137 minutes against 220. The repair stage added 1,830 cells against 730,
-because its 20 ps hold margin lies above the 15 ps of the stages ahead of
-it. The top's thinnest hold at FF rose from +3.7 to +13.8 ps, and its
-setup at SS fell from +9.4 to +1.2 ps.
+The top of release 1.1 keeps release 1.0's floorplan, grid and stages
+(runs/third_pass.rst, runs/top_port_clock.rst). On the way to it the flow
+changed in four places: the routed setup swaps leave the clock tree alone,
+which had moved the top's mean clock arrival by 72 ps after the tree was
+balanced (runs/top_spef_arrival.rst); every routed stage reads the
+parasitics once per loaded corner, since one read showed hold at FF 5.8 ps
+better than sign-off; the clock tree reaches a register far from every
+leaf buffer through repeaters; and the post-route repair takes the slew
+limit without margin, since with the parasitics read per corner its
+margin had buffered the `det_ready` trunk and cost 88 ps of setup
+(runs/release_1_1_build.rst). The top's clock tree keeps its LVT cells,
+so its mean arrival at SS is 714 ps against release 1.0's 635 ps, and
+the chip's tree must allow for it (doc/integration.rst, section 5). The
+top's post-route hold repair still works to a 20 ps margin and left 364
+routing violations, which the cleanup stage mended in 27 minutes.
 
 ![Finished top: eight tiles either side of the routed spine, supply mesh hidden](runs/chest_top_final.png)
 
@@ -62,27 +61,28 @@ run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, tile | 941 ps | +2.6 ps on the frozen budgets, hold at FF +16.5 ps | `make signoff`, release run (runs/release_signoff.rst) |
-| Core clock, setup at SS, top | 941 ps | 0.0 ps in sign-off's figure, where the scan lockup latch `scan_lockup_axi_7` borrows in the func mode; +1.2 ps on the worst flop path (`det_ready`); hold at FF +13.8 ps (shift) and +18.6 ps (func) | `make signoff`, release run (runs/release_signoff.rst) |
+| Core clock, setup at SS, tile | 941 ps | +2.6 ps on the frozen budgets, hold at FF +16.5 ps | `make signoff`, release 1.1 run, 771201a (runs/release_1_1_signoff.rst) |
+| Core clock, setup at SS, top | 941 ps | 0.0 ps in sign-off's figure, where the scan lockup latch `scan_lockup_axi_7` borrows in the func mode; +14.7 ps on the worst flop path (`u_control_registers.pending[46]` to `s_axi_rdata[14]`, flat timing); hold at FF +12.7 ps (shift, `s_axi_awaddr[3]`) and +14.0 ps (func) | `make signoff`, release 1.1 run, 771201a (runs/release_1_1_signoff.rst) |
 | Segment time | 3,300 cycles | 3,004 cycles | testbench `+test=workload`, `FIGURE segment_cycles` |
-| Pilot port to farthest tile's input register | 6 cycles | 6 (tiles 4 to 7), 5 (tiles 0 to 3) | `make latency` |
-| Tile output register to detector port | 5 cycles | 5 (tiles 4 to 7), 4 (tiles 0 to 3) | `make latency` |
+| Pilot port to farthest tile's input register | 6 cycles | 6 (tiles 4 to 7), 5 (tiles 0 to 3) | `make latency`, release 1.1 run, 771201a (runs/release_1_1_signoff.rst) |
+| Tile output register to detector port | 5 cycles | 5 (tiles 4 to 7), 4 (tiles 0 to 3) | `make latency`, release 1.1 run, 771201a (runs/release_1_1_signoff.rst) |
 | Block-start wait | 32 cycles | 18 cycles | testbench and `make latency` |
 | Tile starting utilisation | 54% | 53.9% | `make check-floorplan` |
 | Tile outline, tall to wide | about 1.5 | 114.048 x 171.180 um core (1.50), die 116.208 x 173.340 um | `make check-floorplan` |
 | Top die | | 304.776 x 709.560 um | `make place-top` |
 | Channels between stacked tiles | at most 10 um | 4.32 um | `make check-floorplan` |
-| SLVT share | at most 25% | 0.52% tile, 2.49% top, final netlists | `make slvt-tile slvt-top` on the final netlists, release run |
-| Tile cells (planned 52,000) | 78,000 (1.5 x locked 52,000) | 51,193 | sign-off size check |
-| Top cells (planned 33,000) | 36,000 (1.5 x locked 24,000) | 31,636 | `make synth-top`, release run (runs/signoff.csv) |
+| SLVT share | at most 25% | 0.52% tile, 1.52% top, final netlists | `make slvt-tile slvt-top` on the final netlists, release 1.1 run, 771201a (runs/release_1_1_signoff.rst) |
+| Tile cells (planned 52,000) | 78,000 (1.5 x locked 52,000) | 51,193 | sign-off size check, release 1.1 run, 771201a (runs/release_1_1_signoff.rst) |
+| Top cells (planned 33,000) | 36,000 (1.5 x locked 24,000) | 31,636 synthesised, 42,138 placed | sign-off size check, release 1.1 run, 771201a (runs/release_1_1_signoff.rst) (runs/signoff.csv) |
 | RTL line and branch coverage | 90% | 99.7%, 99.4% | sign-off coverage, tile run |
-| Mutants caught, all modules / control | 85% / 70% | 96.7% / 95.0% (tile run), 90.0% / 100% (top run) | sign-off mutants, release run; survivors in the specification |
-| No unknown control output after reset | none | none in 4,112 cycles | `make xcheck`, release run |
-| Static IR drop, tile share | 1% | 0.449% (estimate, typical-only memory power) | tile sign-off, release run |
-| Static IR drop, top share | 2% | 1.25% (8.7 mV) on VSS, 1.09% (7.6 mV) on VDD; down from 4.40% in the second pass | top sign-off, release run; grid from runs/top_ir_study.rst and runs/third_pass.rst |
-| Scan chains | 4 per tile, 8 at the top | 4 x 1,897 flops per tile, 8 of 8,215 to 8,217 flops at the top, every scan flop shifted through | `make scan-shift SCAN_LEVEL=tile`, `SCAN_LEVEL=top` on the final netlists, release run |
-| Flat timing in eight contexts | met | FLAT TIMING PASS: every tile context setup +10.5 ps at SS, hold +14.9 ps or more at FF; top's own setup +1.2 ps at SS, hold +13.9 ps at FF | `make flat-timing` within `make signoff`, release run (doc/budget_record.rst, section 5) |
-| Sign-off at both levels | SIGNOFF PASS | tile SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks), lock compared; `signoff run --release` PASS at both levels; the kit has no antenna rules | `make signoff` and `signoff run --release`, release run (runs/release_signoff.rst) |
+| Mutants caught, all modules / control | 85% / 70% | 96.7% / 95.0% (tile run), 90.0% / 100% (top run) | sign-off mutants, release 1.1 run, 771201a (runs/release_1_1_signoff.rst); survivors in the specification |
+| No unknown control output after reset | none | none in 4,112 cycles | `make xcheck`, release 1.1 run, 771201a (runs/release_1_1_signoff.rst) |
+| Static IR drop, tile share | 1% | 0.449% (estimate, typical-only memory power) | tile sign-off, release 1.1 run, 771201a (runs/release_1_1_signoff.rst) |
+| Static IR drop, top share | 2% | 1.25% (8.7 mV) on VSS, 1.09% (7.6 mV) on VDD | top sign-off, release 1.1 run, 771201a (runs/release_1_1_signoff.rst); grid from runs/top_ir_study.rst and runs/third_pass.rst |
+| Scan chains | 4 per tile, 8 at the top | 4 x 1,897 flops per tile, 8 of 8,215 to 8,217 flops at the top (65,727 with the tiles), every scan flop shifted through | `make scan-shift SCAN_LEVEL=tile`, `SCAN_LEVEL=top` on the final netlists, release 1.1 run, 771201a (runs/release_1_1_signoff.rst) |
+| Flat timing in eight contexts | met | FLAT TIMING PASS: every tile context setup +10.5 ps at SS, hold +18.2 ps or more at FF; top's own setup +14.7 ps at SS, hold +12.6 ps at FF (shift) | `make flat-timing` within `make signoff`, release 1.1 run, 771201a (runs/release_1_1_signoff.rst) (doc/budget_record.rst, section 5) |
+| Timing views against their level | every port within the rule | LIBERTY CHECK PASS at both levels: 1,950 tile and 4,290 top port checks in func and shift, setup at SS, hold at SS and FF, none outside the rule; every view within 0.3 ps (tile) and 0.6 ps (top) below its reference | `make check-tile-liberty`, `make check-top-liberty` within `make signoff`, release 1.1 run, 771201a (runs/release_1_1_signoff.rst); release 1.0's views fail both (runs/timing_views.rst) |
+| Sign-off at both levels | SIGNOFF PASS | tile SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks), lock compared; `signoff run --release` PASS at both levels; the kit has no antenna rules | `make signoff` and `signoff run --release`, release 1.1 run, 771201a (runs/release_1_1_signoff.rst) |
 
 Figures that rest on the memories' typical-only Liberty are estimates.
 
@@ -90,35 +90,27 @@ Figures that rest on the memories' typical-only Liberty are estimates.
 
 Closed at release 1.0: sign-off of both levels from one clean build, every
 project script, the release bars, the hand-off views (`make handoff`) and
-the integration notes (doc/integration.rst). Closed since: the timing
-views of both levels and their checks; the routed setup swaps, which no
-longer touch the clock tree (runs/top_spef_arrival.rst); the flow's
-reading of hold at FF, 5.8 ps better than sign-off's on tile-to-spine
-paths until each corner read the SPEF for itself; and the clock slew of
-a register 150 um from its leaf buffer (runs/release_1_1_build.rst,
-section 1). Open:
+the integration notes (doc/integration.rst). Closed at release 1.1: the
+timing views of both levels and their checks, which release 1.0's views
+fail and release 1.1's pass; the top rebuilt on the tile's corrected
+views and signed off; the routed setup swaps, which no longer touch the
+clock tree (runs/top_spef_arrival.rst); the flow's reading of hold at FF,
+5.8 ps better than sign-off's on tile-to-spine paths until each corner
+read the SPEF for itself; the clock slew of a register 150 um from its
+leaf buffer; and the post-route repair's slew margin, which had cost
+88 ps of setup at SS (runs/release_1_1_build.rst). Open:
 
-- The top's post-route hold repair buffered the `det_ready` trunk for a
-  slew within the limit, and the clean build of 622c476 failed sign-off
-  on setup at SS (-50.7 ps) and on slew (43 pins at SS, up to 357 ps)
-  there (runs/release_1_1_build.rst, sections 4 and 5). The repair now
-  takes the limit without margin; rerun on that build's routed database,
-  it left the trunk unbuffered and every func setup path at SS met
-  (+12.3 ps on `det_ready`, section 9); the cleanup and setup ECO stages
-  after it read setup at SS met before any swap, and sign-off's timing
-  group passed on the finished database (setup 0.0 ps at SS where the
-  lockup latch borrows, hold +12.7 ps at FF, clock slew 42.7 ps). The
-  rest of sign-off, flat timing and the view checks were not run on it. A clean `make signoff` with that change,
-  the record, the release bars of the top and the release notes of 1.1
-  follow.
 - The views hold an ideal edge at `clk` and one check value per data
-  input, so on the rebuilt top they read tile-to-spine setup 11 to 17 ps
-  better than flat timing and hold 5 to 14 ps worse, and spine-to-tile
-  paths with slow edges up to 66 ps better for setup
-  (runs/tile_spine_paths.rst). Flat timing, which passes, stays the proof.
-- The top's post-route hold repair works to a 20 ps hold margin, and in
-  the clean build of 622c476 its routing left 401 violations that the
-  cleanup stage mended in 31 minutes.
+  input, so on a top rebuilt on them they read tile-to-spine setup 11 to
+  17 ps better than flat timing and hold 5 to 14 ps worse, and
+  spine-to-tile paths with slow edges up to 66 ps better for setup
+  (runs/tile_spine_paths.rst, measured on an earlier rebuild of the top,
+  not again on release 1.1's). Flat timing, which passes, stays the proof.
+- The top's post-route hold repair works to a 20 ps margin, and its
+  routing left 364 violations in the release 1.1 build, which the cleanup
+  stage mended in 27 minutes.
+- The post-route repair now takes the slew limit without margin, and the
+  top's worst data slew at SS is 318.6 ps against the limit of 320 ps.
 - The memories have typical-only views and no layout.
 
 ## Building and testing
@@ -151,8 +143,10 @@ count of the recorded builds), and the router's results depend on it, so a
 plain `make signoff` repeats them. At 8 threads a clean `make signoff` of
 release 1.0 (df22b0c) took 5 hours 4 minutes: the build 2 hours
 36 minutes, tile sign-off 19 minutes, top sign-off 81 minutes and the
-project's scripts 48 minutes. The release run's build took 2 hours
-17 minutes (runs/release_signoff.rst). Give
+project's scripts 48 minutes. The release 1.1 run of 771201a took
+5 hours 8 minutes: the build 3 hours 12 minutes, tile sign-off 13 minutes, top
+sign-off 53 minutes and the scripts 49 minutes
+(runs/release_1_1_signoff.rst). Give
 `SIGNOFF_FLAGS=--record` to renew runs/signoff.csv. `--release` compares
 the figures with that record, so it cannot be given with `--record` and
 runs in a `signoff run` of its own once the record is written.
@@ -173,7 +167,10 @@ one set of extraction rules, so one SPEF of each level serves every corner.
 | SPEF | `build/chest_tile/views/chest_tile_slow.spef` | `build/chest_top/views/chest_top_slow.spef` | `views-tile`, `views-top` |
 | SDC, func and shift | `build/chest_tile/views/chest_tile_{func,shift}.sdc` | `build/chest_top/views/chest_top_{func,shift}.sdc` | `views-tile`, `views-top` |
 
-The top's views and their limits are described in runs/top_views.rst.
+The views, their arcs, their checks and their limits are described in
+doc/integration.rst, section 10, and the top's first views in
+runs/top_views.rst. `make check-tile-liberty` and `make check-top-liberty`
+judge the Liberty views of both levels, and `make signoff` runs both.
 
 ## Layout
 

@@ -79,6 +79,7 @@ module pilot_ingress (
 
   logic         take;
   logic         middle_first;
+  logic         restart_pending;
   logic         restart;
   logic         capture_idle;
   logic         final_beat;
@@ -88,24 +89,32 @@ module pilot_ingress (
   assign final_beat     = count == FINAL_BEAT;
   assign capture_idle   = !open && !header_pending && !s1_valid && configured
                           && offer_valid && offer_first;
+  assign restart        = restart_pending && configured;
   assign gold_start     = capture_idle || restart;
 
   // Offered beats are seen a cycle late, while pilot_ready is low. A block
-  // cut short by pilot_first restarts from the header copy of the next cycle,
-  // so the port does not reach the Gold load.
+  // cut short by pilot_first restarts from the header copy, so the port does
+  // not reach the Gold load. The restart waits for CTRL.configured, and the
+  // copy is held until then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      offer_valid <= 1'b0;
-      restart     <= 1'b0;
+      offer_valid     <= 1'b0;
+      restart_pending <= 1'b0;
     end else begin
       offer_valid <= pilot_valid && !pilot_ready;
-      restart     <= middle_first;
+      if (middle_first) begin
+        restart_pending <= 1'b1;
+      end else if (configured) begin
+        restart_pending <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     offer_first <= pilot_first;
-    offer_user  <= pilot_user;
+    if (!restart_pending) begin
+      offer_user <= pilot_user;
+    end
   end
 
   // ==========================================================================
@@ -184,7 +193,7 @@ module pilot_ingress (
 
   // A block's first beat waits here for the padding of the block before it,
   // for its Gold sequence and for a tag entry.
-  assign s1_hold  = s1_start && (pad_count != 8'd0 || !gold_loaded || need_reserve);
+  assign s1_hold  = s1_start && (pad_count != 8'd0 || !gold_loaded || need_reserve || restart_pending);
   assign s1_move  = advance && s1_valid && !s1_hold;
   assign s1_free  = !s1_valid || s1_move;
   assign pad_emit = advance && pad_count != 8'd0 && !(s1_valid && !s1_hold);
@@ -285,7 +294,7 @@ module pilot_ingress (
   assign pads_done_next    = pad_count == 8'd0 || (pad_count == 8'd1 && pad_emit);
   assign reserve_done_next = !need_reserve || tag_reserve;
   assign s1_waits_next     = s1_valid && !s1_move && s1_start
-                             && (!pads_done_next || !gold_loaded || !reserve_done_next || restart);
+                             && (!pads_done_next || !gold_loaded || !reserve_done_next || restart_pending);
   assign drop_next         = !open && !header_pending && !capture_idle && configured
                              && offer_valid && !offer_first && !dropping && !pilot_ready;
 

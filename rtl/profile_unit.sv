@@ -44,20 +44,30 @@ module profile_unit
 
   // A flagged segment and the first update after a clear store the tap power
   // unchanged. The stored value then reads as zero and the shift as 0.
+  logic [7:0] clear_take;
+  logic       use_next;
+
+  assign use_next = !seg_flagged && profile_valid[seg_antenna] && !clear_take[seg_antenna];
+
   always_ff @(posedge clk) begin
     if (seg_start) begin
       antenna       <= seg_antenna;
       write_profile <= !seg_flagged;
-      use_profile   <= !seg_flagged && profile_valid[seg_antenna];
-      shift         <= (!seg_flagged && profile_valid[seg_antenna]) ? seg_shift : 4'd0;
+      use_profile   <= use_next;
+      shift         <= use_next ? seg_shift : 4'd0;
+    end else if (clear_take[antenna]) begin
+      use_profile   <= 1'b0;
+      shift         <= 4'd0;
     end
   end
 
+  // An update runs from the first tap power beat of an unflagged segment to
+  // its last profile write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_active <= 1'b0;
-    end else if (seg_start) begin
-      update_active <= !seg_flagged;
+    end else if (pw_valid && write_profile) begin
+      update_active <= 1'b1;
     end else if (update_last) begin
       update_active <= 1'b0;
     end
@@ -67,11 +77,19 @@ module profile_unit
   // Valid flags and clear handshake
   // --------------------------------------------------------------------------
 
-  // A clear waits from seg_start to the last profile write of an update.
-  // Applied earlier, it would be undone when the sweep sets the flag again.
+  // A clear waits while an update runs, from its first tap power beat to its
+  // last profile write, since the update has read the profile and sets the
+  // flag again at its end. A clear of the segment's antenna taken before the
+  // first beat makes the update store the tap power unchanged.
   logic clear_allowed;
 
-  assign clear_allowed = !update_active && !seg_start;
+  assign clear_allowed = !update_active && !(pw_valid && write_profile);
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      clear_take[k] = cfg_clear[k] && !sts_clear_ack[k] && clear_allowed;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -79,7 +97,7 @@ module profile_unit
       sts_clear_ack <= '0;
     end else begin
       for (int k = 0; k < 8; k++) begin
-        if (cfg_clear[k] && !sts_clear_ack[k] && clear_allowed) begin
+        if (clear_take[k]) begin
           profile_valid[k] <= 1'b0;
           sts_clear_ack[k] <= 1'b1;
         end else if (!cfg_clear[k]) begin

@@ -162,7 +162,8 @@ Event                                    Outcome
                                          the block is flagged
 ``pilot_first`` on beat ``k``, 0<k<128   The open block ends with zero beats
                                          and is flagged, and the beat starts
-                                         a new block
+                                         a new block once
+                                         ``CTRL.configured`` is set
 ``pilot_last`` low on beat 127           The block ends at 128 beats and is
                                          flagged
 Beats after beat 127, no ``first``       Accepted and dropped
@@ -438,9 +439,8 @@ Case                                            Outcome
                                                 within 4 cycles sees it is
                                                 free
 Clear while that antenna's update runs          Applied after the update
-Clear and a new segment of that antenna         Order free: the segment sees
-together                                        either the old profile or
-                                                none
+Clear and a new segment of that antenna         The segment's update sees no
+together                                        profile
 AXI access while ``rst_n`` is low               Completes normally
 Two tiles ready in one cycle                    Round-robin from the last
                                                 granted tile

@@ -167,13 +167,16 @@ Event                                    Outcome
 ``pilot_last`` low on beat 127           The block ends at 128 beats and is
                                          flagged
 Beats after beat 127, no ``first``       Accepted and dropped
-Beat with ``first`` low, no block open   Accepted and dropped
+Beat with ``first`` low, no block open   Accepted and dropped while
+                                         ``CTRL.configured`` is set.
+                                         Otherwise it waits
 Header out of range                      Flagged
 =======================================  ======================================
 
 Inserted zero beats are made inside the block while ``pilot_ready`` is low.
-A flagged block is processed without the profile (section 5.3), leaves with
-the error bit of its tag set, and is counted in ``ERRORS``.
+A flagged block is descrambled with its header fields as received. It is
+processed without the profile (section 5.3), leaves with the error bit of
+its tag set, and is counted in ``ERRORS``.
 
 3.4 Ready Behaviour
 -------------------
@@ -184,8 +187,8 @@ block that has started is completed. At a block start, ``pilot_ready`` stays
 low while the Gold sequence generator is loaded for the offered header. The
 first beat of a block is transferred at most 32 cycles after it is offered
 with ``pilot_valid`` and ``pilot_first`` high, provided that the target
-tile's link is ready and the block before it ended on its own beat 127 or
-by ``pilot_last``. After a block closed by ``pilot_first``, the padding and
+tile's link is ready, the block before it ended on its own beat 127 or by
+``pilot_last``, and the zero beats of every earlier block have been sent. After a block closed by ``pilot_first``, the padding and
 the held first beat come first, so that wait can be longer. The latency from a transfer to the tile's input
 register is six cycles for tiles 4 to 7 and five for tiles 0 to 3.
 
@@ -241,7 +244,9 @@ link beat is captured in the tile's output register.
 A tile sends one link beat a cycle, and the collector packs two into each
 ``det_data`` beat. While ``det_ready`` stays high, the beats of a segment
 therefore follow one every two cycles, and the last beat is transferred at
-most 126 cycles after the first.
+most 126 cycles after the first. A first beat that waited behind a held beat
+of the segment before can be transferred one cycle early, and the span is
+then 127 cycles.
 
 5. Processing
 =============
@@ -258,8 +263,9 @@ configured ``dmrs-Uplink-r16``:
 
 where ``lambda`` is the block's CDM group, ``n`` is ``1 - n_scid`` for
 ``lambda = 1`` and ``n_scid`` otherwise, and ``N_ID`` is register ``NID0``
-for ``n = 0`` and ``NID1`` for ``n = 1``. ``N_ID`` is read when the block
-starts.
+for ``n = 0`` and ``NID1`` for ``n = 1``. ``N_ID`` is read between the offer
+of the block's first beat and the cycle after its transfer. A write of
+``NID0`` or ``NID1`` in that window may or may not apply to the block.
 
 5.2 CDM Separation
 ------------------
@@ -354,7 +360,8 @@ served at a time.
 -------------
 
 The following table lists the registers. ``RW`` registers are cleared by
-``s_axi_aresetn``, counters and pending bits by ``rst_n``.
+``s_axi_aresetn``, counters and pending bits by ``rst_n``. Bits outside the
+listed fields read as 0, and writes to them have no effect.
 
 =======  ============  ======  ==========  ===================================
 Offset   Name          Access  Reset       Content
@@ -380,6 +387,12 @@ Software writes ``NID0``, ``NID1`` and ``TILECFG`` and then sets
 follows ``TILECFG``. While it is clear, the bus holds its last value and no
 new block starts.
 
+A block is counted in ``BLOCKS``, and in ``ERRORS`` if flagged, when it
+ends, after any zero beats. A segment is counted in ``SEGMENTS`` when its
+last beat is transferred. Bit ``t`` of ``STATUS`` is set while tile ``t``
+holds any part of a block or segment, from its first link beat until its
+last link beat has been sent.
+
 6.3 Profile Clear
 -----------------
 
@@ -398,8 +411,10 @@ while ``rst_n`` is low has no effect.
 -----------------
 
 ``rst_n`` must be low for at least 16 ``clk`` cycles, and ``s_axi_aresetn``
-for at least 16 ``axi_clk`` cycles, with ``axi_clk_en`` running. Either may
-be released in any ``clk`` cycle, whatever the phase of ``axi_clk_en``.
+for at least 16 ``axi_clk`` cycles, with ``axi_clk_en`` running. ``rst_n``
+may change in any ``clk`` cycle. ``s_axi_aresetn`` changes only after an
+``axi_clk`` edge, within the ``s_axi_*`` budget of section 2.2. Either reset
+may be asserted again in any cycle after its release.
 
 A reset acts at the first rising edge at which it is sampled low. From that
 edge until the edge after its release, every ready and valid output of its
@@ -436,8 +451,10 @@ Case                                            Outcome
 ``TILECFG`` written while a segment runs        Takes effect from the next
                                                 segment start of each tile;
                                                 whether a segment starting
-                                                within 4 cycles sees it is
-                                                free
+                                                within 4 cycles after the
+                                                write's response
+                                                (``s_axi_bvalid``) rises
+                                                sees it is free
 Clear while that antenna's update runs          Applied after the update
 Clear and a new segment of that antenna         The segment's update sees no
 together                                        profile
@@ -478,7 +495,9 @@ Port                   Dir   Width  Description
 ``cfg_passes``         in    2      passes
 ``cfg_clear``          in    8      Profile clear request per local antenna
 ``sts_clear_ack``      out   8      Profile clear acknowledge
-``sts_busy``           out   1      A bank holds a segment
+``sts_busy``           out   1      The tile holds part of a block or
+                                    segment, from its first link beat until
+                                    its last link beat has been sent
 =====================  ====  =====  ==========================================
 
 8.2 Link Beats

@@ -215,15 +215,15 @@ power but changes no port of the tile in any run of the testbench.
 Both resets are synchronous and active low, because no ASAP7 scan flop has
 an asynchronous reset. ``rst_n`` is registered at the port, again in the
 station for rows 2 and 3, and at each tile's input, so the farthest flop
-clears at most four cycles after the port. ``s_axi_aresetn`` is registered
-once on ``axi_clk``. The effect of each reset alone and the minimum lengths
-are given in the Interface Datasheet, sections 7.1 and 7.2.
+clears at most four cycles after the port. ``s_axi_aresetn`` drives the
+synchronous reset of every AXI4-Lite register without a register of its
+own. The effect of each reset alone and the minimum lengths are given in
+the Interface Datasheet, sections 7.1 and 7.2.
 
-For ``rst_n``, the four pipeline stages and one ``axi_clk`` period (two
-cycles) for the flops that it clears on ``axi_clk`` need six cycles, and 16
-leave more than twice that. ``s_axi_aresetn`` needs two ``axi_clk`` edges to
-clear its register and the one-deep channel buffers, and 16 ``axi_clk``
-cycles keep the same margin. A tile leaves reset at most three cycles after
+The four pipeline stages of ``rst_n`` need four cycles, and 16 leave four
+times that. ``s_axi_aresetn`` needs two ``axi_clk`` edges to
+clear the AXI4-Lite registers and the one-deep channel buffers, and 16
+``axi_clk`` cycles leave eight times that. A tile leaves reset at most three cycles after
 the front end, while the first beat after a release takes at least five
 cycles to reach it, and ``in_ready`` is low in reset.
 

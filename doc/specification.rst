@@ -463,7 +463,8 @@ rows, so the core is 114.048 by 171.180 um (53.9%) and the die, with 1.08 um
 on each side, 116.208 by 173.340 um. The first synthesis gave a core of
 114.480 by 171.720 um, and the plan's 95 by 143 um rested on an estimate of
 3,400 um2 of cells. Scan flops, tie cells and taps raise the utilization
-above 54% at the floorplan. The outline is fixed at RTL freeze.
+above 54% at the floorplan. The outline is fixed at RTL freeze, and the
+floorplan script holds it whatever the area of a later netlist.
 
 6.2 Tile Macros
 ---------------
@@ -784,6 +785,67 @@ clock gate's test pin in both, for the reasons given below.
   receiver chooses its next bank only after that block's last beat, when
   the drain has released the bank and cleared the bit, so by the RTL no
   input shows it.
+
+Four cases check when a profile clear is taken and when a block that cut
+the one before short may start. The run ``clear`` ends with
+``clear_transforms`` and ``clear_update``, both at ``TILECFG`` 0x00031340.
+In ``clear_transforms`` each of three antennas gets a block that makes its
+profile valid, a marked block and one more. The clear of the marked block's
+antenna is written 64, 300 and 1,057 cycles after its last beat, one delay
+per antenna, while the segment is still in its window pass and inverse DFT.
+Processing starts after that beat, so the last inverse pass, whose
+write-back carries the update, cannot begin until ``25 + 8 x 137 = 1,121``
+cycles after it. The pending bit must read 0 within 64 cycles of the write,
+which places every clear ahead of the update. The marked segment must then
+match a plain write of its tap powers, and the next segment of the antenna
+must average with it. In ``clear_update`` the clear is written 1,185
+cycles after the marked block's last beat, while its update runs. Its
+pending bit must still read 1 until the last inverse pass has issued its
+last item, 1,248 cycles after that beat at the earliest. The next segment
+must start from a plain write and the one after it must average again, so
+the clear is neither lost nor applied twice.
+
+The runs ``backpressure`` and ``reset_axi`` end with ``cut_full`` and
+``cut_single``. A block that uses ``NID0`` is cut short on its beat 100 by
+the first beat of a block that uses ``NID1``. That block is 128 beats long
+in ``cut_full``, and in ``cut_single`` it is one beat with ``pilot_first``
+and ``pilot_last``, so it is flagged as well. After beat 40 of the first
+block, ``backpressure`` writes 0 to ``CTRL`` and ``reset_axi`` holds
+``s_axi_aresetn`` low for 16 ``axi_clk`` cycles. The registers are first
+written with ``NID1`` inverted and ``TILECFG`` at its reset value. The
+case's values are written 3,600 cycles after the cut, longer than a segment
+takes from its last beat to the detector, and ``CTRL.configured`` is then
+set again. Until then ``pilot_ready`` must stay low once the cutting beat
+has been taken, and no segment of the second block may leave. Both segments
+are compared with the model for the case's values, so a second block
+descrambled with a stale ``N_ID`` or processed with stale settings fails.
+
+The following table gives the first failure of each case on the RTL before
+these repairs (77f0982). The failures of ``cut_full`` and ``cut_single``
+are the same in both runs.
+
+================  ===============  ==============================================
+Case              Run              First failure before the repairs
+================  ===============  ==============================================
+clear_transforms  clear            Clear written 64 cycles after the block's
+                                   last beat still pending 69 cycles later
+                                   (read done after 1,211). The other two
+                                   delays read done after 977 and 210, and all
+                                   six later segments of the three antennas
+                                   differ from the model
+clear_update      clear            None, since the clear waited for the update
+                                   before the repairs as well. With a clear
+                                   that is never refused, the pending bit
+                                   reads 0 by 1,209 cycles and the next
+                                   segments differ from the model
+cut_full          backpressure,    ``pilot_ready`` high after the padding, then
+                  reset_axi        the second segment sent before
+                                   ``CTRL.configured`` was set, with other
+                                   estimates and floor
+cut_single        backpressure,    Second segment sent before
+                  reset_axi        ``CTRL.configured`` was set, with other
+                                   estimates
+================  ===============  ==============================================
 
 The runs that cover each design review finding and their
 results are listed in the Design Review Record.

@@ -16,11 +16,16 @@ set block [ord::get_db_block]
 # Outline
 # ----------------------------------------------------------------------------
 
-set utilisation  0.54
-set aspect       1.5
 set site_width   0.054
 set row_height   0.27
 set die_margin   1.08
+
+# The outline is fixed at RTL freeze. It was sized from the netlist of that
+# time at 54% utilisation and an aspect of 1.5, and a later netlist keeps it.
+set core_width   114.048
+set core_height  171.180
+set die_width    [expr {$core_width + 2 * $die_margin}]
+set die_height   [expr {$core_height + 2 * $die_margin}]
 
 set cell_area  0.0
 set macro_area 0.0
@@ -33,12 +38,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-set core_area   [expr {($cell_area + $macro_area) / $utilisation}]
-set core_width  [round_up [expr {sqrt($core_area / $aspect)}] [expr {4 * $site_width}]]
-set core_height [round_up [expr {$aspect * $core_width}] [expr {2 * $row_height}]]
-set die_width   [expr {$core_width + 2 * $die_margin}]
-set die_height  [expr {$core_height + 2 * $die_margin}]
 
 puts [format "Cells        %9.1f um2" $cell_area]
 puts [format "Macros       %9.1f um2" $macro_area]

@@ -786,24 +786,34 @@ clock gate's test pin in both, for the reasons given below.
   the drain has released the bank and cleared the bit, so by the RTL no
   input shows it.
 
-Four cases check when a profile clear is taken and when a block that cut
+Five cases check when a profile clear is taken and when a block that cut
 the one before short may start. The run ``clear`` ends with
-``clear_transforms`` and ``clear_update``, both at ``TILECFG`` 0x00031340.
-In ``clear_transforms`` each of three antennas gets a block that makes its
-profile valid, a marked block and one more. The clear of the marked block's
-antenna is written 64, 300 and 1,057 cycles after its last beat, one delay
-per antenna, while the segment is still in its window pass and inverse DFT.
-Processing starts after that beat, so the last inverse pass, whose
-write-back carries the update, cannot begin until ``25 + 8 x 137 = 1,121``
-cycles after it. The pending bit must read 0 within 64 cycles of the write,
-which places every clear ahead of the update. The marked segment must then
-match a plain write of its tap powers, and the next segment of the antenna
-must average with it. In ``clear_update`` the clear is written 1,185
-cycles after the marked block's last beat, while its update runs. Its
-pending bit must still read 1 until the last inverse pass has issued its
-last item, 1,248 cycles after that beat at the earliest. The next segment
-must start from a plain write and the one after it must average again, so
-the clear is neither lost nor applied twice.
+``clear_transforms``, ``clear_start`` and ``clear_update``, all at
+``TILECFG`` 0x00031340. In ``clear_transforms`` each of three antennas gets
+a block that makes its profile valid, a marked block and one more. The
+clear of the marked block's antenna is written 64, 300 and 1,057 cycles
+after its last beat, one delay per antenna, while the segment is still in
+its window pass and inverse DFT. Processing starts after that beat, so the
+last inverse pass, whose write-back carries the update, cannot begin until
+``25 + 8 x 137 = 1,121`` cycles after it. The pending bit must read 0
+within 64 cycles of the write, which places every clear ahead of the
+update. The marked segment must then match a plain write of its tap powers,
+and the next segment of the antenna must average with it.
+
+In ``clear_start`` antennas 40 to 47, one on each tile, get a block each
+and then four rounds of one block each on an idle tile. Every block of a
+round has a clear written 5, 6 or 7 cycles before its last beat, and each
+segment must match a plain write (Interface Datasheet, section 7.2). With
+the random channel delays of the AXI4-Lite master, 16 of the 32 clears
+reach their tile in the cycle in which the segment starts in the run of the
+repaired RTL, at least once on every tile.
+
+In ``clear_update`` the clear is written 1,185 cycles after the marked
+block's last beat, while its update runs. Its pending bit must still read 1
+until the last inverse pass has issued its last item, 1,248 cycles after
+that beat at the earliest. The next segment must start from a plain write
+and the one after it must average again, so the clear is neither lost nor
+applied twice.
 
 The runs ``backpressure`` and ``reset_axi`` end with ``cut_full`` and
 ``cut_single``. A block that uses ``NID0`` is cut short on its beat 100 by
@@ -828,16 +838,22 @@ are the same in both runs.
 Case              Run              First failure before the repairs
 ================  ===============  ==============================================
 clear_transforms  clear            Clear written 64 cycles after the block's
-                                   last beat still pending 69 cycles later
-                                   (read done after 1,211). The other two
-                                   delays read done after 977 and 210, and all
-                                   six later segments of the three antennas
-                                   differ from the model
-clear_update      clear            None, since the clear waited for the update
-                                   before the repairs as well. With a clear
-                                   that is never refused, the pending bit
-                                   reads 0 by 1,209 cycles and the next
+                                   last beat still pending 69 cycles later,
+                                   and read done only after 1,211. The clears
+                                   at 300 and 1,057 cycles read done after 977
+                                   and 210, and the marked segment and the one
+                                   after it differ from the model for all
+                                   three antennas
+clear_start       clear            17 of the 32 clears read done only 1,274
+                                   to 1,294 cycles after the write, and their
                                    segments differ from the model
+clear_update      clear            None, since the clear waited for the update
+                                   before the repairs as well. On a copy of
+                                   ``profile_unit`` that never refuses a
+                                   clear, the pending bit reads 0 by 1,209
+                                   cycles after the block's last beat, and the
+                                   marked segment and the two after it differ
+                                   from the model
 cut_full          backpressure,    ``pilot_ready`` high after the padding, then
                   reset_axi        the second segment sent before
                                    ``CTRL.configured`` was set, with other
@@ -846,6 +862,33 @@ cut_single        backpressure,    Second segment sent before
                   reset_axi        ``CTRL.configured`` was set, with other
                                    estimates
 ================  ===============  ==============================================
+
+With these cases on the repaired RTL (a87b1c7), sign-off gives the
+figures of the following table. The mutants drawn are the same as with the
+testbench before the cases were added, which left one more survivor in the
+top run's control logic.
+
+=========================================  ==========  ==========  ==========
+Measure                                    Top run     Tile run    Bar
+=========================================  ==========  ==========  ==========
+Line coverage                              99.7%       99.7%       90%
+Branch coverage                            99.5%       99.4%       90%
+Mutants caught, all modules                27 of 30    28 of 30    26 of 30
+Mutants caught, control logic              20 of 20    19 of 20    14 of 20
+=========================================  ==========  ==========  ==========
+
+Both runs now draw a mutant in the expression that chooses an averaged
+update, which the repair rewrote. The survivors listed above remain.
+
+- The clear term stuck at 0 (top, tile 7) matters only when a clear of the
+  segment's antenna is taken in the cycle of the segment's start. It then
+  leaves the profile in use, and the valid flag is set again at the end of
+  the update, so the clear is lost. Every other case passes with it, and
+  ``clear_start`` catches it on tile 7 in its first round.
+- The flag term stuck at 1 (tile) survives. It lets a flagged segment read
+  the profile and run the update arithmetic, but a flagged segment writes
+  no profile, keeps every tap and reports a floor of 0, so no output
+  changes.
 
 The runs that cover each design review finding and their
 results are listed in the Design Review Record.

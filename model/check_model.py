@@ -299,9 +299,22 @@ def check_case_files(folder):
         except (OSError, ValueError) as error:
             check(False, "case %s readable: %s" % (name, error))
             continue
-        lines = model.expected_lines(case)
+        segments = model.run_segments(case)
+        lines = [line for segment in segments for line in segment.lines]
         check(lines == expected and counted == len(expected),
               "case %s: exp.hex matches the model (%d lines)" % (name, len(expected)))
+
+        # marked clears and cut blocks must change what the testbench sees
+        try:
+            gen.check_markers(name, case)
+            applied = [gen.check_passes_clear(name, case, segments),
+                       gen.check_timed_clear(name, case, segments),
+                       gen.check_cut(name, case, segments)]
+        except ValueError as error:
+            check(False, "case %s" % error)
+            continue
+        if any(applied):
+            check(True, "case %s: its clears or stale settings change the segments they aim at" % name)
 
 
 def main():

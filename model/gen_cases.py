@@ -28,6 +28,14 @@ SLOW_CFG       = model.make_tilecfg(thr=0x10, shift=9, neighbours=7, passes=1)
 SLOWEST_CFG    = model.make_tilecfg(thr=0xFF, shift=15, neighbours=0, passes=2)
 NO_PASSES_CFG  = model.make_tilecfg(thr=0x40, shift=12, neighbours=0, passes=0)
 WIDE_CFG       = model.make_tilecfg(thr=0x40, shift=12, neighbours=7, passes=0)
+TIMED_CFG      = model.make_tilecfg(thr=0x40, shift=3, neighbours=1, passes=3)
+CUT_CFG        = model.make_tilecfg(thr=0x20, shift=3, neighbours=1, passes=2)
+
+# The testbench first writes NID1 with every bit inverted and leaves TILECFG
+# at its reset value. It writes the case's values only while the block that
+# cut the one before short waits for CTRL.configured.
+STALE_TILECFG  = 0x00031440
+CUT_BEATS      = 100
 
 # Even and in range, then odd or above 1,024 (flagged). Together they set
 # every bit of the Gold jump distance 1,600 + 2 first_re.
@@ -494,6 +502,93 @@ def case_no_passes_wide():
     return no_passes_blocks(WIDE_CFG)
 
 
+# Antennas 2, 13 and 31 get three blocks each. The clear of the second
+# block's antenna is written while that block is still in its transforms, so
+# its update must store the tap power unchanged, and the third block must
+# average with it. The model clears before the block, as for any clear that
+# reaches the tile ahead of the update.
+def case_clear_transforms():
+    rng = random.Random(119)
+    nid0, nid1 = 120, 121
+    antennas = (2, 13, 31)
+    channels = {antenna: Channel(rng, offset_taps=rng.uniform(0.5, 3.0)) for antenna in antennas}
+    beats = []
+    for number in range(3):
+        for antenna in antennas:
+            channels[antenna].redraw(rng)
+            beats += single_port_block(rng, channels[antenna], antenna, 4000.0, 15.0, nid0, nid1,
+                                       slot=number, symbol=2, sync=(number == 1),
+                                       clear=(number == 1))
+    return model.Case(nid0, nid1, TIMED_CFG, beats)
+
+
+# Antennas 40 to 47, one on each tile, get a block each, then four rounds of
+# one block each with a clear written near the block's last beat, so that on
+# some tiles the clear meets the segment's start. Every round's segments must
+# show the clear.
+def case_clear_start():
+    rng = random.Random(123)
+    nid0, nid1 = 124, 125
+    antennas = range(40, 48)
+    channels = {antenna: Channel(rng, offset_taps=rng.uniform(0.5, 3.0)) for antenna in antennas}
+    beats = []
+    for number in range(5):
+        for antenna in antennas:
+            channels[antenna].redraw(rng)
+            beats += single_port_block(rng, channels[antenna], antenna, 4000.0, 15.0, nid0, nid1,
+                                       slot=number, symbol=2, sync=(number > 0 and antenna == 40),
+                                       clear=(number > 0))
+    return model.Case(nid0, nid1, TIMED_CFG, beats)
+
+
+# Antenna 22 (tile 6) gets four blocks. The clear is written while the
+# second block's update runs, so it must wait for the update's end: the
+# third block starts from a plain write and the fourth averages with it.
+def case_clear_update():
+    rng = random.Random(120)
+    nid0, nid1 = 122, 123
+    channel = Channel(rng, offset_taps=2.0)
+    beats = []
+    for number in range(4):
+        channel.redraw(rng)
+        beats += single_port_block(rng, channel, 22, 4000.0, 15.0, nid0, nid1,
+                                   slot=number, symbol=2, gap=2, sync=(number == 1),
+                                   passes_clear=(number == 1))
+    return model.Case(nid0, nid1, TIMED_CFG, beats)
+
+
+def cut_blocks(rng, cut_antenna, next_antenna, next_beats, nid0, nid1):
+    """A block of CUT_BEATS beats cut short by the first beat of the next."""
+    cut_layer = Layer(Channel(rng, offset_taps=rng.uniform(0.5, 3.0)), 4000.0, occ=0, n_scid=0)
+    next_layer = Layer(Channel(rng, offset_taps=rng.uniform(0.5, 3.0)), 4000.0, occ=0, n_scid=1)
+    slot, symbol = 6, 2
+    cut_res = pilot_res([cut_layer], 0, 0, BLOCK_RES, noise_for(4000.0, 20.0),
+                        rng, nid0, nid1, slot, symbol)
+    next_res = pilot_res([next_layer], 0, 0, BLOCK_RES, noise_for(4000.0, 20.0),
+                         rng, nid0, nid1, slot, symbol)
+    cut = block_beats(cut_res, model.make_header(cut_antenna, 0, 0, 0, slot, symbol, 0))
+    following = block_beats(next_res, model.make_header(next_antenna, 0, 0, 1, slot, symbol, 0))
+    following = following[:next_beats]
+    following[-1] = following[-1]._replace(last=1)
+    return cut[:CUT_BEATS] + following
+
+
+# The first block (antenna 10, NID0) is cut short on beat 100 by a full
+# block of antenna 13 (tile 5, NID1).
+def case_cut_full():
+    rng = random.Random(121)
+    nid0, nid1 = 417, 1009
+    return model.Case(nid0, nid1, CUT_CFG, cut_blocks(rng, 10, 13, model.BLOCK_BEATS, nid0, nid1))
+
+
+# As cut_full, with antennas 17 and 30, and a block of one beat, first
+# and last together, which is flagged as well.
+def case_cut_single():
+    rng = random.Random(122)
+    nid0, nid1 = 4660, 291
+    return model.Case(nid0, nid1, CUT_CFG, cut_blocks(rng, 17, 30, 1, nid0, nid1))
+
+
 CASES = (
     ("workload",         case_workload),
     ("port_order",       case_port_order),
@@ -511,6 +606,11 @@ CASES = (
     ("profile_slowest",  case_profile_slowest),
     ("no_passes",        case_no_passes),
     ("no_passes_wide",   case_no_passes_wide),
+    ("clear_transforms", case_clear_transforms),
+    ("clear_start",      case_clear_start),
+    ("clear_update",     case_clear_update),
+    ("cut_full",         case_cut_full),
+    ("cut_single",       case_cut_single),
 )
 
 
@@ -524,8 +624,8 @@ def check_markers(name, case):
     for beat in case.beats:
         if (beat.sync or beat.clear or beat.passes_clear) and (framer.is_open() or not beat.first):
             raise ValueError("%s: sync or clear on a beat inside a block" % name)
-        if (beat.clear or beat.passes_clear) and not beat.sync:
-            raise ValueError("%s: clear without sync" % name)
+        if beat.passes_clear and not beat.sync:
+            raise ValueError("%s: clear in the passes without sync" % name)
         framer.offer(beat.data, beat.user, beat.first, beat.last)
     if framer.is_open():
         raise ValueError("%s: the last block is left open" % name)
@@ -534,7 +634,7 @@ def check_markers(name, case):
 def check_passes_clear(name, case, segments):
     """A clear in the passes must change the next segment of its antenna."""
     if not any(beat.passes_clear for beat in case.beats):
-        return
+        return False
     if model.tile_config(case.tilecfg).passes < 2:
         raise ValueError("%s: a clear in the passes needs at least two passes" % name)
     unmarked = model.Case(case.nid0, case.nid1, case.tilecfg,
@@ -546,6 +646,51 @@ def check_passes_clear(name, case, segments):
         changed = [n for n in numbers if segments[n].lines != without[n].lines]
         if not changed or segments[changed[0]].floor == without[changed[0]].floor:
             raise ValueError("%s: the clear of antenna %d changes no floor" % (name, antenna))
+    return True
+
+
+def check_timed_clear(name, case, segments):
+    """A clear before the update must change the floor of its block."""
+    if not any(beat.clear for beat in case.beats):
+        return False
+    unmarked = model.Case(case.nid0, case.nid1, case.tilecfg,
+                          [beat._replace(clear=0) for beat in case.beats])
+    without = model.run_segments(unmarked)
+    for beat in case.beats:
+        if not beat.clear:
+            continue
+        header = beat.user & model.HEADER_MASK
+        numbers = [n for n, segment in enumerate(segments) if segment.header == header]
+        if len(numbers) != 1 or segments[numbers[0]].floor == without[numbers[0]].floor:
+            raise ValueError("%s: the clear of antenna %d changes no floor" % (name, header & 0x3F))
+    return True
+
+
+def stale_variants(case):
+    """Settings that a block started while CTRL.configured was clear could see."""
+    inverted = ~case.nid1 & 0xFFFF
+    return (("NID1 inverted", inverted, STALE_TILECFG),
+            ("NID1 reset", 0, STALE_TILECFG),
+            ("NID1 inverted, TILECFG as the case", inverted, case.tilecfg),
+            ("TILECFG reset", case.nid1, STALE_TILECFG))
+
+
+def check_cut(name, case, segments):
+    """The cut block is flagged, and stale settings change the next one."""
+    if not name.startswith("cut_"):
+        return False
+    if len(segments) != 2 or not segments[0].flagged:
+        raise ValueError("%s: expected a flagged block and one more" % name)
+    full = not segments[1].flagged
+    if full != (name == "cut_full"):
+        raise ValueError("%s: the second block is %sflagged" % (name, "" if segments[1].flagged else "not "))
+    for label, nid1, tilecfg in stale_variants(case):
+        stale = model.run_segments(model.Case(case.nid0, nid1, tilecfg, case.beats))
+        if stale[0].lines != segments[0].lines:
+            raise ValueError("%s: NID1 or TILECFG changes the cut block" % name)
+        if stale[1].lines == segments[1].lines and (full or nid1 != case.nid1):
+            raise ValueError("%s: %s leaves the second block unchanged" % (name, label))
+    return True
 
 
 def main(arguments):
@@ -556,6 +701,8 @@ def main(arguments):
         check_markers(name, case)
         segments = model.run_segments(case)
         check_passes_clear(name, case, segments)
+        check_timed_clear(name, case, segments)
+        check_cut(name, case, segments)
         lines = [line for segment in segments for line in segment.lines]
         started = sum(beat.first for beat in case.beats)
         flagged = sum(segment.flagged for segment in segments)

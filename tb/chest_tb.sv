@@ -33,6 +33,12 @@ module chest_tb;
   localparam int          PASS_CYCLES    = 162;
   localparam int          SWEEP_CYCLES   = 128;
   localparam int          FORWARD_CYCLES = 19 + 1233 + 25;
+  localparam int          CLEAR_TAKEN    = 64;
+  localparam int          UPDATE_FIRST   = 25 + 8 * 137;
+  localparam int          UPDATE_LAST    = UPDATE_FIRST + 127;
+  localparam int          UPDATE_CLEAR   = UPDATE_FIRST + CLEAR_TAKEN;
+  localparam int          CUT_OFF_BEAT   = 40;
+  localparam int          HELD_WAIT      = 3600;
   localparam int          STALL_LIMIT    = 40000;
   localparam longint      CYCLE_LIMIT    = 400000;
   localparam longint      NEVER          = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -41,6 +47,13 @@ module chest_tb;
   localparam int          PASSES_CLEAR_IDLE     = 0;
   localparam int          PASSES_CLEAR_WRITING  = 1;
   localparam int          PASSES_CLEAR_CHECKING = 2;
+
+  // Clear delays from a block's last beat: early, mid-transform, and with the
+  // handshake bound ending where the last inverse pass can begin; then a few
+  // cycles ahead of that beat, so that with the AXI4-Lite channel delays some
+  // clears reach their tile in the cycle in which the segment starts.
+  localparam int          TRANSFORM_DELAYS [3] = '{64, 300, UPDATE_FIRST - CLEAR_TAKEN};
+  localparam int          START_DELAYS     [3] = '{-5, -6, -7};
 
   localparam logic [31:0] ID_VALUE       = 32'h4348_0100;
   localparam logic [31:0] TILECFG_RESET  = 32'h0003_1440;
@@ -179,6 +192,8 @@ module chest_tb;
   bit          noise_wanted        = 0;
   bit          poll_enable         = 0;
   bit          clear_noise         = 0;
+  bit          clear_timed         = 0;
+  bit          update_clear        = 0;
   bit          failed              = 0;
   string       standard_cases [0:2];
   int          standard_count      = 0;
@@ -198,6 +213,7 @@ module chest_tb;
   int           queue_length [0:7];
   int           case_blocks  [0:63];
   int           case_passes_clears = 0;
+  int           case_clears        = 0;
 
   // ==========================================================================
   // Traffic state since the last rst_n
@@ -282,6 +298,12 @@ module chest_tb;
   int           passes_clear_antenna;
   int           passes_clear_block;
   int           passes_clears_done = 0;
+  bit           timed_clear_busy   = 0;
+  int           timed_delays [3];
+  int           timed_clear_antenna;
+  int           timed_clear_block;
+  int           timed_clears_done  = 0;
+  int           held_antenna       = -1;
 
   // register file as written
   logic [31:0]  reg_ctrl           = 0;
@@ -484,12 +506,15 @@ module chest_tb;
     last_input_cycle = edge_number;
     last_progress    = edge_number;
     if (pilot_first) begin
+      tile    = int'(pilot_user[2:0]);
+      antenna = int'(pilot_user[5:0]);
       last_block_cut = block_open;
       if (block_open) begin
         pad_left = BLOCK_BEATS - block_beats;
       end
-      tile    = int'(pilot_user[2:0]);
-      antenna = int'(pilot_user[5:0]);
+      if (block_open && cfg_off && edge_number >= cfg_off_from) begin
+        held_antenna = antenna;
+      end
       block_start_cycle[tile][tile_blocks[tile] % HISTORY_DEPTH] = edge_number;
       if (blocks_started == 0) begin
         first_block_cycle = edge_number;
@@ -528,6 +553,11 @@ module chest_tb;
     // segment start picks the queue of the tile named in the tag
     if (det_beat == 0) begin
       det_tile = int'(beat[258:256]);
+      if (held_antenna >= 0 && int'(beat[261:256]) == held_antenna) begin
+        fail($sformatf("segment of antenna %0d left before CTRL.configured was set again, so its block started while the bit was clear",
+                       held_antenna));
+        return;
+      end
       if (queue_head[det_tile] >= queue_length[det_tile]) begin
         fail($sformatf("segment with det_user %h arrived, but no segment of tile %0d is due",
                        beat[302:256], det_tile));
@@ -627,6 +657,15 @@ module chest_tb;
       end
       if (cfg_off && edge_number >= cfg_off_from && !block_open && pilot_ready) begin
         fail("pilot_ready high with CTRL.configured clear and no block open");
+      end
+      // A block whose first beat cut the one before short, taken while
+      // CTRL.configured was clear, starts only when the bit is set again.
+      if (!cfg_off) begin
+        held_antenna = -1;
+      end
+      if (held_antenna >= 0 && pilot_ready) begin
+        fail($sformatf("pilot_ready high with CTRL.configured clear while the block of antenna %0d, which cut the one before short, waits to start",
+                       held_antenna));
       end
       // Zero beats take a cycle each with pilot_ready low. Only the header
       // of the next block may be taken meanwhile, and it is held.
@@ -746,6 +785,8 @@ module chest_tb;
     firsts             = 0;
     case_passes_clears = 0;
     passes_clears_done = 0;
+    case_clears        = 0;
+    timed_clears_done  = 0;
     for (int antenna = 0; antenna < 64; antenna++) begin
       case_blocks[antenna] = 0;
     end
@@ -758,6 +799,7 @@ module chest_tb;
         case_blocks[in_line[index][261:256]]++;
       end
       case_passes_clears += int'(in_line[index][298]);
+      case_clears        += int'(in_line[index][297]);
     end
 
     // expected segments, queued per tile
@@ -808,6 +850,8 @@ module chest_tb;
     det_hold           = 0;
     clear_outstanding  = 0;
     passes_clear_state = PASSES_CLEAR_IDLE;
+    timed_clear_busy   = 0;
+    held_antenna       = -1;
     last_progress      = cycle;
     last_input_cycle   = cycle;
     last_output_cycle  = cycle;
@@ -1242,14 +1286,14 @@ module chest_tb;
         end
       end
 
-      // no block starts while a clear is timed into the passes
-      while (line[286] && passes_clear_state == PASSES_CLEAR_WRITING) begin
+      // no block starts while a clear is timed against a block
+      while (line[286] && (passes_clear_state == PASSES_CLEAR_WRITING || timed_clear_busy)) begin
         step();
         if (play_abort) begin
           return;
         end
       end
-      if (line[297]) begin
+      if (line[297] && !clear_timed) begin
         clear_before(int'(line[261:256]));
         if (play_abort) begin
           return;
@@ -1260,6 +1304,11 @@ module chest_tb;
         if (play_abort) begin
           return;
         end
+      end
+      if (line[297] && clear_timed) begin
+        timed_clear_antenna = int'(line[261:256]);
+        timed_clear_block   = blocks_started + 1;
+        timed_clear_busy    = 1;
       end
       if (line[298]) begin
         while (passes_clear_state != PASSES_CLEAR_IDLE) begin
@@ -1318,12 +1367,15 @@ module chest_tb;
 
   task automatic finish_case_body();
     logic [31:0] value;
-    while (segments_received < segment_total || passes_clear_state != PASSES_CLEAR_IDLE) begin
+    while (segments_received < segment_total || passes_clear_state != PASSES_CLEAR_IDLE || timed_clear_busy) begin
       step();
     end
     if (passes_clears_done != case_passes_clears) begin
       fail($sformatf("%0d of %0d clears in the threshold passes were judged", passes_clears_done,
                      case_passes_clears));
+    end
+    if (clear_timed && timed_clears_done != case_clears) begin
+      fail($sformatf("%0d of %0d clears after a block's last beat were judged", timed_clears_done, case_clears));
     end
     if (check_group_latency) begin
       check_group();
@@ -1451,6 +1503,12 @@ module chest_tb;
   // profile update. The update ends before the second pass starts, so the
   // later passes, the widening, the forward DFT and the unwindow all lie
   // between it and the segment's first beat.
+  //
+  // With update_clear set, the clear is written while the block's update
+  // runs instead. The last inverse pass, whose write-back carries the tap
+  // powers, issues its last item no earlier than UPDATE_LAST cycles after
+  // the block's last beat, so a pending bit that reads 0 by then was applied
+  // inside the update.
   task automatic clear_in_passes();
     int          antenna;
     int          passes;
@@ -1459,6 +1517,7 @@ module chest_tb;
     longint      block_end;
     longint      passes_end;
     longint      update_lead;
+    longint      write_at;
     longint      written;
     longint      applied;
     logic [7:0]  address;
@@ -1484,7 +1543,8 @@ module chest_tb;
       update_lead = longint'((passes - 1) * PASS_CYCLES + FORWARD_CYCLES);
 
       // clear and its pending bit
-      while (epoch == reset_epoch && cycle < passes_end - longint'(SWEEP_CYCLES)) begin
+      write_at = update_clear ? block_end + longint'(UPDATE_CLEAR) : passes_end - longint'(SWEEP_CYCLES);
+      while (epoch == reset_epoch && cycle < write_at) begin
         step();
       end
       written = cycle;
@@ -1501,6 +1561,10 @@ module chest_tb;
         clear_outstanding[antenna] = 0;
       end
       applied = cycle;
+      if (epoch == reset_epoch && update_clear && applied <= block_end + longint'(UPDATE_LAST)) begin
+        fail($sformatf("profile clear of antenna %0d written %0d cycles after its block's last beat, during the update, read done by %0d, before the update's last tap power (%0d at the earliest)",
+                       antenna, written - block_end, applied - block_end, UPDATE_LAST));
+      end
       if (epoch == reset_epoch && applied > passes_end) begin
         fail($sformatf("profile clear of antenna %0d written %0d cycles after its block's last beat read pending until %0d, past the earliest end of its threshold passes at %0d",
                        antenna, written - block_end, applied - block_end, passes_end - block_end));
@@ -1514,15 +1578,86 @@ module chest_tb;
         step();
       end
       if (epoch == reset_epoch) begin
-        if (antenna_leave_cycle[antenna] - written > update_lead) begin
+        if (!update_clear && antenna_leave_cycle[antenna] - written > update_lead) begin
           fail($sformatf("profile clear of antenna %0d written %0d cycles before its segment's first beat, when its update may still have run (at most %0d)",
                          antenna, antenna_leave_cycle[antenna] - written, update_lead));
         end
-        $display("clear of antenna %0d in the threshold passes: written %0d cycles after the block's last beat, read done by %0d (limit %0d), %0d cycles before the first beat (limit %0d)",
-                 antenna, written - block_end, applied - block_end, passes_end - block_end,
-                 antenna_leave_cycle[antenna] - written, update_lead);
+        if (update_clear) begin
+          $display("clear of antenna %0d in the update: written %0d cycles after the block's last beat, read done by %0d (from %0d to %0d)",
+                   antenna, written - block_end, applied - block_end, UPDATE_LAST + 1, passes_end - block_end);
+        end else begin
+          $display("clear of antenna %0d in the threshold passes: written %0d cycles after the block's last beat, read done by %0d (limit %0d), %0d cycles before the first beat (limit %0d)",
+                   antenna, written - block_end, applied - block_end, passes_end - block_end,
+                   antenna_leave_cycle[antenna] - written, update_lead);
+        end
         passes_clears_done++;
         passes_clear_state = PASSES_CLEAR_IDLE;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Clear after a block's last beat
+  // ==========================================================================
+
+  // With clear_timed set, the clear of a marked block's antenna is written a
+  // set number of cycles from the block's last beat, at the latest while the
+  // segment is still in its window pass and inverse DFT, and no later block
+  // starts until it is judged. Processing starts after that beat, so the
+  // last inverse pass, which carries the update, starts no earlier than
+  // UPDATE_FIRST cycles after it. The pending bit must read 0 within
+  // CLEAR_TAKEN cycles of the write, and no delay exceeds UPDATE_FIRST -
+  // CLEAR_TAKEN, so every clear is seen done before the update begins.
+  task automatic clear_after_block();
+    int          antenna;
+    int          epoch;
+    int          delay;
+    longint      block_end;
+    longint      written;
+    logic [7:0]  address;
+    logic [31:0] value;
+    forever begin
+      wait (timed_clear_busy);
+      epoch   = reset_epoch;
+      antenna = timed_clear_antenna;
+      address = (antenna < 32) ? REG_CLEAR0 : REG_CLEAR1;
+      delay   = timed_delays[timed_clears_done % 3];
+
+      // A negative delay counts back from the last beat of a block sent at
+      // full rate, so the write starts while the block is still open.
+      while (epoch == reset_epoch && (blocks_started < timed_clear_block
+                                      || (block_open && (delay >= 0 || block_beats < BLOCK_BEATS + delay)))) begin
+        step();
+      end
+      block_end = block_end_cycle;
+      while (epoch == reset_epoch && !block_open && cycle < block_end + longint'(delay)) begin
+        step();
+      end
+
+      // clear and its pending bit
+      written = cycle;
+      if (epoch == reset_epoch) begin
+        clear_outstanding[antenna] = 1;
+        reg_write(address, 32'h1 << (antenna % 32));
+        do begin
+          reg_read(address, value);
+          check_pending(address, value);
+          if (epoch == reset_epoch && cycle - written > longint'(CLEAR_TAKEN)) begin
+            fail($sformatf("profile clear of antenna %0d written %0d cycles after its block's last beat still read pending %0d cycles later (limit %0d)",
+                           antenna, delay, cycle - written, CLEAR_TAKEN));
+          end
+        end while (epoch == reset_epoch && value[antenna % 32]);
+        clear_outstanding[antenna] = 0;
+      end
+      while (epoch == reset_epoch && block_open) begin
+        step();
+      end
+      if (epoch == reset_epoch) begin
+        block_end = block_end_cycle;
+        $display("clear of antenna %0d ahead of the update: written %0d cycles after the block's last beat, read done %0d cycles later (limit %0d)",
+                 antenna, written - block_end, cycle - written, CLEAR_TAKEN);
+        timed_clears_done++;
+        timed_clear_busy = 0;
       end
     end
   endtask
@@ -1699,6 +1834,21 @@ module chest_tb;
     set_configured(1);
   endtask
 
+  // s_axi_aresetn alone for 16 axi_clk edges, with no access open
+  task automatic axi_reset_idle();
+    int edges;
+    axi_acquire();
+    s_axi_aresetn = 0;
+    forget_registers();
+    edges = 0;
+    while (edges < RESET_CYCLES) begin
+      step();
+      edges += gate_open;
+    end
+    s_axi_aresetn = 1;
+    axi_locked    = 0;
+  endtask
+
   task automatic both_resets_minimum();
     int edges;
     align(1);
@@ -1791,6 +1941,72 @@ module chest_tb;
       fail("no detector stall at a segment tail");
     end
     $display("case clear: %0d detector stalls at segment tails", tail_stalls);
+
+    // blocks cut short while CTRL.configured is clear
+    run_cut("cut_full", 0);
+    run_cut("cut_single", 0);
+  endtask
+
+  // Clears timed against a block of their antenna on an idle tile, ahead of
+  // its update and during it
+  task automatic run_clear_timing();
+    poll_wanted  = 0;
+    noise_wanted = 0;
+    clear_timed  = 1;
+    timed_delays = TRANSFORM_DELAYS;
+    run_standard("clear_transforms");
+    timed_delays = START_DELAYS;
+    run_standard("clear_start");
+    clear_timed  = 0;
+    update_clear = 1;
+    run_standard("clear_update");
+    update_clear = 0;
+  endtask
+
+  // A block is cut short by the first beat of the next after CTRL.configured
+  // was cleared, or after s_axi_aresetn. The next block must wait, with
+  // pilot_ready low and no segment sent, until the registers are written
+  // again HELD_WAIT cycles later, which is longer than a segment takes from
+  // its last beat to its last detector beat. The new values differ from the
+  // first ones in NID1 and TILECFG, so a block started early also shows in
+  // its estimates.
+  task automatic run_cut(string name, bit axi_reset);
+    int cut_line;
+    det_mode    = 1;
+    random_gaps = 0;
+    poll_enable = 0;
+    clear_noise = 0;
+    load_case(name);
+    cut_line = 1;
+    while (cut_line < in_count && !in_line[cut_line][286]) begin
+      cut_line++;
+    end
+    power_on();
+    reg_write(REG_NID0, case_cfg[0]);
+    reg_write(REG_NID1, ~case_cfg[1] & NID_MASK);
+    reg_expect(REG_NID1);
+    reg_expect(REG_TILECFG);
+
+    fork
+      play(0, in_count);
+      begin
+        step(64);
+        set_configured(1);
+        wait (lines_played > CUT_OFF_BEAT);
+        if (axi_reset) begin
+          axi_reset_idle();
+        end else begin
+          set_configured(0);
+        end
+        wait (lines_played >= cut_line);
+        $display("case %s: block cut short after %0d beats with CTRL.configured clear (%0s)", name, cut_line,
+                 axi_reset ? "s_axi_aresetn" : "CTRL written 0");
+        step(HELD_WAIT);
+        configure_case();
+        set_configured(1);
+      end
+    join
+    finish_case();
   endtask
 
   // Segment start times, counted from the first block of the case, are
@@ -1915,6 +2131,10 @@ module chest_tb;
     configure_case();
     play_case();
     finish_case();
+
+    // blocks cut short after s_axi_aresetn alone
+    run_cut("cut_full", 1);
+    run_cut("cut_single", 1);
   endtask
 
   task automatic run_reset_random();
@@ -1985,6 +2205,7 @@ module chest_tb;
       poll_registers();
       make_clear_noise();
       clear_in_passes();
+      clear_after_block();
       serve_play();
       serve_sequences();
     join_none
@@ -2034,6 +2255,7 @@ module chest_tb;
                         compare_timing();
                       end
       "nscid":        check_tags();
+      "clear":        run_clear_timing();
       "backpressure": run_backpressure();
       "reset_core":   run_reset_core();
       "reset_axi":    run_reset_axi();

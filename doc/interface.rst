@@ -265,7 +265,9 @@ where ``lambda`` is the block's CDM group, ``n`` is ``1 - n_scid`` for
 ``lambda = 1`` and ``n_scid`` otherwise, and ``N_ID`` is register ``NID0``
 for ``n = 0`` and ``NID1`` for ``n = 1``. ``N_ID`` is read between the offer
 of the block's first beat and the cycle after its transfer. A write of
-``NID0`` or ``NID1`` in that window may or may not apply to the block.
+``NID0`` or ``NID1`` in that window may or may not apply to the block. A
+block whose first beat ended the block before it while ``CTRL.configured``
+was clear reads ``N_ID`` when ``configured`` is set again (section 3.3).
 
 5.2 CDM Separation
 ------------------

@@ -743,17 +743,16 @@ sends and collects, and the model's expected outputs are at the top's
 ports. The tile's own harness is used for measurements only and is not part
 of the deliverable.
 
-The following table gives the figures measured by sign-off on the testbench
-and the RTL of the signed-off design (run record Clear in the Threshold
-Passes). Coverage and the mutants are from runs of the top and the tile on
-the testbench of 07c6bb8.
+The following table gives sign-off's coverage and mutant figures for the
+RTL of a87b1c7 on the testbench of 3359ef8, from runs of the top and of the
+tile (run record Clear Window and Block Restart).
 
 =========================================  ==========  ==========  ==========
 Measure                                    Top run     Tile run    Bar
 =========================================  ==========  ==========  ==========
-Line coverage                              99.7%                   90%
-Branch coverage                            99.5%                   90%
-Mutants caught, all modules                27 of 30    29 of 30    26 of 30
+Line coverage                              99.71%      99.75%      90%
+Branch coverage                            99.49%      99.36%      90%
+Mutants caught, all modules                27 of 30    28 of 30    26 of 30
 Mutants caught, control logic              20 of 20    19 of 20    14 of 20
 =========================================  ==========  ==========  ==========
 
@@ -764,8 +763,8 @@ antenna's segment is in its threshold passes, and catches the inverted
 valid in the end-of-update test of ``profile_unit`` (tile). That mutant
 sets the antenna's valid flag again at the end of each later sweep and
 pass, so the clear is undone and the next segment averages with the old
-profile. Three mutants survive in the top run and two in the tile run, a
-clock gate's test pin in both, for the reasons given below.
+profile. Three mutants survive in each run, a clock gate's test pin in
+both, for the reasons given below.
 
 - The saturation constant of the last inverse pass's half difference (top)
   is never reached, because that pass's inputs are sums that the window
@@ -785,110 +784,56 @@ clock gate's test pin in both, for the reasons given below.
   receiver chooses its next bank only after that block's last beat, when
   the drain has released the bank and cleared the bit, so by the RTL no
   input shows it.
+- The flag term stuck at 1 in the choice of an averaged update
+  (``use_next`` in ``profile_unit``, tile) lets a flagged segment read the
+  profile and run the update arithmetic. A flagged segment writes no
+  profile, keeps every tap and reports a floor of 0 (Interface Datasheet,
+  section 5.3), so by the RTL no output shows it. This is read from the
+  RTL and not proved.
 
-Five cases check when a profile clear is taken and when a block that cut
-the one before short may start. The run ``clear`` ends with
-``clear_transforms``, ``clear_start`` and ``clear_update``, all at
-``TILECFG`` 0x00031340. In ``clear_transforms`` each of three antennas gets
-a block that makes its profile valid, a marked block and one more. The
-clear of the marked block's antenna is written 64, 300 and 1,057 cycles
-after its last beat, one delay per antenna, while the segment is still in
-its window pass and inverse DFT. Processing starts after that beat, so the
-last inverse pass, whose write-back carries the update, cannot begin until
-``25 + 8 x 137 = 1,121`` cycles after it. The pending bit must read 0
-within 64 cycles of the write, which places every clear ahead of the
-update. The marked segment must then match a plain write of its tap powers,
-and the next segment of the antenna must average with it.
+Five cases check when a profile clear is taken (Interface Datasheet,
+sections 6.3 and 7.2) and when a block that cut the one before short may
+start (sections 3.3 and 3.4). The following table lists them. The bounds
+that they apply are derived in the Channel Estimator Testbench, section 2.
 
-In ``clear_start`` antennas 40 to 47, one on each tile, get a block each
-and then four rounds of one block each on an idle tile. Every block of a
-round has a clear written 5, 6 or 7 cycles before its last beat, and each
-segment must match a plain write (Interface Datasheet, section 7.2). With
-the random channel delays of the AXI4-Lite master, 16 of the 32 clears
-reach their tile in the cycle in which the segment starts in the run of the
-repaired RTL, at least once on every tile.
+================  ==============  ===========================================
+Case              Runs            Content
+================  ==============  ===========================================
+clear_transforms  clear           Clears written 64, 300 and 1,057 cycles
+                                  after the marked block's last beat, while
+                                  the segment is in its window pass and
+                                  inverse DFT. Each must be taken within 64
+                                  cycles, ahead of the update, and the
+                                  segment must be a plain write of its tap
+                                  powers
+clear_start       clear           One block on each tile, then four rounds of
+                                  one block on each tile, each with a clear
+                                  written 5, 6 or 7 cycles before its last
+                                  beat. Every segment of a round must be a
+                                  plain write
+clear_update      clear           A clear written 1,185 cycles after the
+                                  marked block's last beat, while its update
+                                  runs. It must wait for the update, so the
+                                  next segment is a plain write and the one
+                                  after it averages again
+cut_full          backpressure,   A block cut short on beat 100 by a full
+                  reset_axi       block while ``CTRL.configured`` is clear
+                                  (``CTRL`` written 0, or ``s_axi_aresetn``
+                                  low). ``pilot_ready`` stays low and no
+                                  segment of the second block leaves until
+                                  the bit is set again, and its estimates
+                                  must follow the ``NID1`` and ``TILECFG``
+                                  written then
+cut_single        backpressure,   As ``cut_full``, with a second block of one
+                  reset_axi       beat (``pilot_first`` and ``pilot_last``),
+                                  which is flagged as well
+================  ==============  ===========================================
 
-In ``clear_update`` the clear is written 1,185 cycles after the marked
-block's last beat, while its update runs. Its pending bit must still read 1
-until the last inverse pass has issued its last item, 1,248 cycles after
-that beat at the earliest. The next segment must start from a plain write
-and the one after it must average again, so the clear is neither lost nor
-applied twice.
-
-The runs ``backpressure`` and ``reset_axi`` end with ``cut_full`` and
-``cut_single``. A block that uses ``NID0`` is cut short on its beat 100 by
-the first beat of a block that uses ``NID1``. That block is 128 beats long
-in ``cut_full``, and in ``cut_single`` it is one beat with ``pilot_first``
-and ``pilot_last``, so it is flagged as well. After beat 40 of the first
-block, ``backpressure`` writes 0 to ``CTRL`` and ``reset_axi`` holds
-``s_axi_aresetn`` low for 16 ``axi_clk`` cycles. The registers are first
-written with ``NID1`` inverted and ``TILECFG`` at its reset value. The
-case's values are written 3,600 cycles after the cut, longer than a segment
-takes from its last beat to the detector, and ``CTRL.configured`` is then
-set again. Until then ``pilot_ready`` must stay low once the cutting beat
-has been taken, and no segment of the second block may leave. Both segments
-are compared with the model for the case's values, so a second block
-descrambled with a stale ``N_ID`` or processed with stale settings fails.
-
-The following table gives the first failure of each case on the RTL before
-these repairs (77f0982). The failures of ``cut_full`` and ``cut_single``
-are the same in both runs.
-
-================  ===============  ==============================================
-Case              Run              First failure before the repairs
-================  ===============  ==============================================
-clear_transforms  clear            Clear written 64 cycles after the block's
-                                   last beat still pending 69 cycles later,
-                                   and read done only after 1,211. The clears
-                                   at 300 and 1,057 cycles read done after 977
-                                   and 210, and the marked segment and the one
-                                   after it differ from the model for all
-                                   three antennas
-clear_start       clear            17 of the 32 clears read done only 1,274
-                                   to 1,294 cycles after the write, and their
-                                   segments differ from the model
-clear_update      clear            None, since the clear waited for the update
-                                   before the repairs as well. On a copy of
-                                   ``profile_unit`` that never refuses a
-                                   clear, the pending bit reads 0 by 1,209
-                                   cycles after the block's last beat, and the
-                                   marked segment and the two after it differ
-                                   from the model
-cut_full          backpressure,    ``pilot_ready`` high after the padding, then
-                  reset_axi        the second segment sent before
-                                   ``CTRL.configured`` was set, with other
-                                   estimates and floor
-cut_single        backpressure,    Second segment sent before
-                  reset_axi        ``CTRL.configured`` was set, with other
-                                   estimates
-================  ===============  ==============================================
-
-With these cases on the repaired RTL (a87b1c7), sign-off gives the
-figures of the following table. The mutants drawn are the same as with the
-testbench before the cases were added, which left one more survivor in the
-top run's control logic.
-
-=========================================  ==========  ==========  ==========
-Measure                                    Top run     Tile run    Bar
-=========================================  ==========  ==========  ==========
-Line coverage                              99.7%       99.7%       90%
-Branch coverage                            99.5%       99.4%       90%
-Mutants caught, all modules                27 of 30    28 of 30    26 of 30
-Mutants caught, control logic              20 of 20    19 of 20    14 of 20
-=========================================  ==========  ==========  ==========
-
-Both runs now draw a mutant in the expression that chooses an averaged
-update, which the repair rewrote. The survivors listed above remain.
-
-- The clear term stuck at 0 (top, tile 7) matters only when a clear of the
-  segment's antenna is taken in the cycle of the segment's start. It then
-  leaves the profile in use, and the valid flag is set again at the end of
-  the update, so the clear is lost. Every other case passes with it, and
-  ``clear_start`` catches it on tile 7 in its first round.
-- The flag term stuck at 1 (tile) survives. It lets a flagged segment read
-  the profile and run the update arithmetic, but a flagged segment writes
-  no profile, keeps every tap and reports a floor of 0, so no output
-  changes.
+With the random channel delays of the AXI4-Lite master, 16 of the 32
+clears of ``clear_start`` reach their tile in the cycle in which the
+segment starts, at least once on every tile. The case catches the clear
+term stuck at 0 in the choice of an averaged update (``profile_unit``),
+which loses such a clear and passes every other case.
 
 The runs that cover each design review finding and their
 results are listed in the Design Review Record.

@@ -1,0 +1,249 @@
+==============================
+Clear Window and Block Restart
+==============================
+
+1. Cause
+========
+
+Two defects of the RTL at 77f0982 broke rules of the Interface Datasheet
+that no run of the testbench exercised. Both were repaired in a87b1c7.
+
+The Interface Datasheet, section 6.3, has the tile apply a profile clear in
+a cycle in which no profile update runs, so that it takes effect before the
+next update of its antenna. A clear that arrives during an update is applied
+when the update ends. Section 7.2 adds that a clear which meets a new
+segment of its antenna leaves that segment's update without profile.
+``profile_unit`` refused every clear from ``seg_start`` to the last profile
+write, because ``update_active`` was set at ``seg_start`` and the clear was
+allowed only with ``!update_active && !seg_start``. The update itself runs
+in the write-back of the last inverse pass, which begins 1,121 cycles after
+the segment starts. A clear written while the segment was still in its
+window pass and inverse DFT therefore waited about a thousand cycles and
+was applied after the update. The segment averaged with the old profile
+where it should have been a plain write.
+
+The repair counts the update from the segment's first tap power beat
+(``pw_valid``) to its last profile write and refuses a clear only in that
+window. A clear of the segment's own antenna taken between ``seg_start`` and
+that beat, or in the ``seg_start`` cycle itself (``clear_take`` in
+``use_next``), also clears ``use_profile`` and ``shift``, so the update
+stores the tap power unchanged.
+
+By the Interface Datasheet, sections 3.4 and 6.2, no new block starts while
+``CTRL.configured`` is clear, and ``pilot_ready`` is then low except to
+complete a block that has started. Section 3.3 lets a beat with
+``pilot_first`` inside an open block close that block with zero beats, and
+start its own block only once ``configured`` is set. ``pilot_ingress``
+restarted from such a beat (``middle_first``) in the next cycle whatever
+``configured`` said. It loaded the Gold sequence, reserved a tag and took
+the block's beats while the bit was clear. The block was descrambled with
+whatever ``N_ID`` was set at that time, and its segment ran with the
+``TILECFG`` held on the ``cfg_*`` bus. A reset of the AXI4-Lite domain
+alone, or ``CTRL`` written 0 to reprogram the registers, could therefore
+start a block with settings that were about to change.
+
+The repair keeps the restart in ``restart_pending`` until ``configured`` is
+set, holds the header copy (``offer_user``) meanwhile, and holds the first
+beat in the input register (``s1_hold``, ``s1_waits_next``). One-beat blocks
+are covered as well, because ``middle_first`` does not look at
+``pilot_last``.
+
+The testbench of 77f0982 passes on both versions of the RTL. None of its
+runs wrote a clear while a segment of the same antenna was in its
+transforms, or cut a block short while ``configured`` was clear.
+
+2. Tests
+========
+
+2.1 Cases
+---------
+
+Commit 3359ef8 adds five cases, which the Channel Estimator Testbench,
+sections 1 to 3, and Testbench Cases, section 3, describe. The following
+table gives the defect that each one aims at.
+
+================  ===============  ==========================================
+Case              Runs             Aim
+================  ===============  ==========================================
+clear_transforms  clear            Clears written 64, 300 and 1,057 cycles
+                                   after the marked block's last beat must
+                                   be taken within 64 cycles, before the
+                                   update, and the segment must be a plain
+                                   write
+clear_start       clear            Clears written 5 to 7 cycles before the
+                                   last beat, so that some reach the tile
+                                   in the cycle of the segment start
+clear_update      clear            A clear written at 1,185 cycles, during
+                                   the update, must wait for its end and is
+                                   neither lost nor repeated
+cut_full          backpressure,    A block cut short on beat 100 by a full
+                  reset_axi        block while ``configured`` is clear must
+                                   wait, and its estimates must follow the
+                                   ``NID1`` and ``TILECFG`` written later
+cut_single        backpressure,    As ``cut_full``, with a cutting block of
+                  reset_axi        one beat
+================  ===============  ==========================================
+
+The generator and the model check refuse a case whose clear changes no
+floor, or whose stale ``NID1`` or ``TILECFG`` leaves the second block of a
+cut case unchanged. Each refusal was seen once on a changed copy of the
+cases. With shift 0 in the ``TILECFG`` of the clear cases the generator
+stopped on ``the clear of antenna 2 changes no floor``, and with the
+one-beat block of ``cut_single`` set to zero it stopped on ``NID1 inverted
+leaves the second block unchanged``. On the committed cases
+``python3 model/check_model.py`` prints ``MODEL CHECK PASS``, and
+``python3 model/gen_cases.py`` with a scratch folder as its argument
+rewrites all 21 generated case folders byte for byte.
+
+2.2 Before and After
+--------------------
+
+The testbench of 3359ef8 was built with Verilator directly, with the models
+of ``tb/models``, on the RTL of 77f0982 and on that of a87b1c7, and each run
+was given ``+period_ns=0.941``. On 77f0982 the three runs that play the new
+cases fail on their first new check:
+
+.. code-block:: text
+
+   BENCH FAIL clear: profile clear of antenna 2 written 64 cycles after its block's last beat still read pending 69 cycles later (limit 64) at cycle 38878
+   BENCH FAIL backpressure: pilot_ready high with CTRL.configured clear while the block of antenna 13, which cut the one before short, waits to start at cycle 34084
+   BENCH FAIL reset_axi: pilot_ready high with CTRL.configured clear while the block of antenna 13, which cut the one before short, waits to start at cycle 27460
+
+The other nine runs play none of the new cases. On a87b1c7 all twelve runs
+print ``BENCH PASS``, and sign-off's bench check of the top printed these
+lines in runs clear and backpressure:
+
+.. code-block:: text
+
+   clear of antenna 2 ahead of the update: written 64 cycles after the block's last beat, read done 21 cycles later (limit 64)
+   clear of antenna 13 ahead of the update: written 300 cycles after the block's last beat, read done 32 cycles later (limit 64)
+   clear of antenna 31 ahead of the update: written 1057 cycles after the block's last beat, read done 21 cycles later (limit 64)
+   clear of antenna 22 in the update: written 1185 cycles after the block's last beat, read done by 1280 (from 1249 to 1744)
+   case cut_full: block cut short after 100 beats with CTRL.configured clear (CTRL written 0)
+   case cut_single: 2 segments checked, 2 flagged, longest block-start wait 18 cycles
+
+To see how far each case fails, a copy of the testbench that goes on after
+a failure was run on 77f0982. In ``clear_transforms`` the three clears read
+done 1,211, 977 and 210 cycles after the write, and all six segments that
+they affect differ from the model. In ``clear_start`` 17 of the 32 clears
+read done only 1,274 to 1,294 cycles after the write, and their segments
+differ. In both cut cases the second segment leaves before ``configured``
+is set again, with estimates from the stale ``N_ID``. The first lines of
+runs clear and backpressure were:
+
+.. code-block:: text
+
+   BENCH FAIL clear: tile 2 segment 1 (case segment 3) beat 0: det_user 27e080010402, expected 282780010402; lane 0 (1998, 2156), expected (2538, 2732); ...
+   BENCH FAIL backpressure: segment of antenna 13 left before CTRL.configured was set again, so its block started while the bit was clear at cycle 37233
+   BENCH FAIL backpressure: tile 5 segment 0 (case segment 1) beat 0: det_user 3b1e00011a0d, expected 220b00011a0d; ...
+
+The floor in the first ``det_user`` is 0x4FC1, where the model's plain write
+gives 0x504F. ``clear_update`` passes on 77f0982, since that clear waited
+for the update there as well. On a copy of ``profile_unit`` that never
+defers a clear it fails with ``...during the update, read done by 1209,
+before the update's last tap power (1248 at the earliest)``.
+
+2.3 Test Time
+-------------
+
+The following table compares the testbench before and after 3359ef8, both
+on the RTL of a87b1c7. The times vary with the machine's load.
+
+=====================================  ================  ================
+Measure                                Before            After
+=====================================  ================  ================
+Sign-off's ``rtl_simulation_s``, top   15.0 s            17.3 s
+Twelve runs one after another          9.17 s            11.20 s
+Run clear                              0.56 s, 34,142    1.97 s, 88,836
+Run backpressure                       0.73 s, 37,574    0.99 s, 52,024
+Run reset_axi                          0.64 s, 27,144    0.95 s, 41,550
+=====================================  ================  ================
+
+The cycle counts are the runs' ``FIGURE cycles``. Sign-off asks that all
+runs together stay under 40 s, because its gate-level and mutant checks
+repeat them.
+
+2.4 Coverage and Mutants
+------------------------
+
+Sign-off's design, bench, coverage and mutants checks were run at both
+levels, on the RTL of a87b1c7, with the testbench before and after
+3359ef8. Lock, design and bench of the top pass with the new testbench. The
+following table gives the figures.
+
+=========================================  ==========  ==========  ==========
+Measure                                    Before      After       Bar
+=========================================  ==========  ==========  ==========
+Top, line coverage                         99.71%      99.71%      90%
+Top, branch coverage                       99.49%      99.49%      90%
+Top, mutants caught, all modules           27 of 30    27 of 30    26 of 30
+Top, mutants caught, control logic         19 of 20    20 of 20    14 of 20
+Tile, line coverage                        99.75%      99.75%      90%
+Tile, branch coverage                      99.36%      99.36%      90%
+Tile, mutants caught, all modules          28 of 30    28 of 30    26 of 30
+Tile, mutants caught, control logic        19 of 20    19 of 20    14 of 20
+=========================================  ==========  ==========  ==========
+
+The mutants drawn are the same with both testbenches. The draws differ
+from those of the run record Clear in the Threshold Passes, because the
+repair rewrote the expression that chooses an averaged update, and each
+level now draws a mutant in it. In both top runs sign-off set aside control
+mutant 103 by its own rule (it changes only a RAM's idle pins, unused reads
+or order of words, or scan mode) and drew another.
+
+With the earlier testbench the top's control logic kept one survivor. It
+loses a clear that reaches the tile in the cycle of the segment start, and
+``clear_start`` now catches it:
+
+.. code-block:: text
+
+   note: survivor 94 (control): rtl/profile_unit.sv:50: 'clear_take[seg_antenna]' stuck at 0 in '!clear_take[seg_antenna]', in the logic of u_tile_7.u_profile_unit.use_next
+
+The survivors that remain are those that the Channel Estimator
+Specification, section 11, lists: in the top the saturation constant of
+the half difference, the mask write reset and a clock gate's test pin, and
+in the tile a clock gate's test pin, the refill bit of the receiver's
+choice of bank and this new one:
+
+.. code-block:: text
+
+   note: survivor 23 (all): rtl/profile_unit.sv:50: '!seg_flagged' stuck at 1 in '!seg_flagged && profile_valid[seg_antenna]', in the logic of u_profile_unit.use_next
+
+It lets a flagged segment read the profile and run the update arithmetic.
+By the RTL it changes no output, because a flagged segment writes no
+profile, keeps every tap and reports a floor of 0. This was found by
+reading the RTL and is not proved.
+
+3. Weaknesses
+=============
+
+- ``clear_update`` meets the update only because processing starts within
+  a few cycles of the block's last beat on an idle tile. A probe bound into
+  the tiles, which is not part of the testbench, put the update at about
+  1,128 to 1,265 cycles after that beat, and the clear is written at 1,185.
+  If the start of processing or the step times of the Channel Estimator
+  Specification, section 4.1, change, the clear can reach the tile outside
+  the update. Its pending bit then reads 0 before 1,249 cycles and the
+  case fails although the design may be correct, so the testbench's bounds
+  must be derived again.
+- ``clear_start`` hits the cycle of the segment start only through the
+  present latencies and the random channel delays of the AXI4-Lite master.
+  The same probe saw 16 of the 32 clears arrive in that cycle, at least
+  once on every tile. If those delays change, the case can pass without
+  hitting it, and mutant 94 of the top would survive again. It cannot
+  fail falsely, because a clear taken before the segment start or before
+  its first tap power beat gives the same plain write.
+- A block whose header was offered, and whose Gold sequence was loaded,
+  before ``CTRL`` was written 0 is transferred once ``configured`` is set
+  again, descrambled with the ``N_ID`` read before the write. The Interface
+  Datasheet, section 5.1, allows this, since a write of ``NID0`` or
+  ``NID1`` in that window may or may not apply. No case of the project
+  covers it.
+
+Gate-level simulation of the new cases was not run, since sign-off's
+gate-level check needs the final netlists.
+
+4. Layout
+=========
+
+.. layout section follows

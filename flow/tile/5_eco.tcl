@@ -201,6 +201,11 @@ if {[llength $leftover] > 0} {
     utl::error FLW 23 "$violations violations left after routing the resized drivers, see $build_dir/5_eco_drc.rpt."
   }
 
+  # The database is written before extraction, because extraction drops
+  # the router's patches (six M2 shapes were missing from the GDS when it
+  # was written after).
+  write_db $build_dir/5_eco.odb
+
   # Timing and slew on the new wires
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
@@ -217,5 +222,6 @@ report_corner_timing slew $report_file
 if {[sta::max_slew_violation_count] > 0} {
   utl::error FLW 22 "Slew over the limit after the swaps and resizes, see $report_file."
 }
-
-write_db $build_dir/5_eco.odb
+if {[dict size $resized] == 0} {
+  write_db $build_dir/5_eco.odb
+}

@@ -365,3 +365,19 @@ own wire estimates.
      - 0
      - 0
      - 5653.4 (top)
+   * - chest_tile on the repaired RTL of a87b1c7, first build from a clean clone: outline grown with the netlist and two read muxes over the slew limit, sign-off goals and electrical failed (clear_and_restart)
+     - 6 sign-off (tile)
+     - +12.8
+     - 0
+     - +3.9 (FF)
+     -
+     - 0
+     - 7680.2
+   * - chest_tile on a87b1c7 with the outline held and the slew ECO (flavour swaps, one resize routed again), built through 33ed948's ECO stage in the development checkout: SIGNOFF PASS with --record, 28 checks (clear_and_restart)
+     - 6 sign-off (tile)
+     - +10.1
+     - 0
+     - +5.4 (FF)
+     -
+     - 0
+     - 7677.2

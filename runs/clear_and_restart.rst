@@ -246,4 +246,78 @@ gate-level check needs the final netlists.
 4. Layout
 =========
 
-.. layout section follows
+``profile_unit`` is in the tile and ``pilot_ingress`` in the top, so both
+levels were built again on a87b1c7, at 8 threads. The first build, from a
+clean clone with an empty build folder (``make signoff
+SIGNOFF_FLAGS=--record``), was stopped once the tile's sign-off, run beside
+it, showed two misses of the flow rather than the RTL.
+
+- Goals. The floorplan sized the core from the netlist's area at 54%, and
+  the repaired netlist is 0.4% larger (51,422 cells), so the die grew to
+  116.424 by 173.880 um and sign-off read ``die_area_um2`` 20,244 against
+  the locked 20,144. The top, which is sized from the tile, grew to 305.208
+  by 711.720 um. The floorplan now holds the core at the frozen 114.048 by
+  171.180 um (54.1%, e412e93), and the top returns to 304.776 by 709.560 um.
+- Electrical. Two AO21x1 read muxes of the profile memory read 362.2 and
+  326.1 ps at SS on their detailed wires (371.8 ps at the worst load),
+  against the kit's 320 ps. Routing repairs slew on global routes only.
+  The ECO stage now swaps the driver of each net over the limit to the
+  next faster flavour, which keeps footprint and wires, and the LVT twins
+  took the worst load to 269.9 ps.
+
+In the second build (outline held) the swaps left one net of eleven loads
+driven by a BUFx5 SLVT placement buffer at 321.2 ps, with no faster flavour
+left. The stage now resizes such a driver to the smallest drive that leaves
+its loads 10 ps under the limit (BUFx8, 301.6 ps on the present wires),
+legalises, and routes again the nets of every moved cell and of its row
+neighbours (505360e). Written after extraction, the database lost the
+router's patches, and sign-off's LVS found six M2 shapes missing from the
+GDS. The stage now writes it before extraction, as the routing stage does
+(33ed948), and LVS passes.
+
+The tile of the following table was built in the development checkout at
+33ed948's flow: placement to routing of the second build (clean clone of
+e412e93, whose tile stages up to routing are those of 33ed948), then the
+ECO stage, finishing and views. Its stage reports are the following.
+
+=============================  ===========  ==========  =====================
+Stage                          Setup at SS  Hold at FF  Cells, area
+=============================  ===========  ==========  =====================
+Clock tree (``4_cts``)         -2.3 ps      -8.3 ps     53,392, 7,572.4 um2
+Routing (``5_route``)          -1.6 ps      +5.8 ps     54,395, 7,677.2 um2
+ECO, 12 SLVT swaps (6 back)    +10.2 ps     +5.8 ps
+ECO, slew: 3 swaps, 1 resize   +10.8 ps     +5.4 ps     0 pins over the limit
+=============================  ===========  ==========  =====================
+
+``signoff run --record signoff/chest_tile.toml`` on that tile gave SIGNOFF
+PASS with 28 checks (lock compared), and renewed the tile rows of
+runs/signoff.csv. Its figures are given in the following table beside
+those of the tile of the Repair Margin Record, on the RTL before the
+repairs.
+
+======================================  ===============  ===============
+Figure                                  Before repairs   a87b1c7
+======================================  ===============  ===============
+Die                                     116.208 x        116.208 x
+                                        173.340 um       173.340 um
+Cells, cell area                        54,070,          54,395,
+                                        7,623.2 um2      7,677.2 um2
+Setup at SS                             +11.0 ps         +10.1 ps
+Hold at FF, TT, SS                      +4.8, +13.1,     +5.4, +10.8,
+                                        +17.7 ps         +12.1 ps
+Power at TT (workload)                  78.5 mW          78.6 mW
+Static IR drop                                           0.464%
+Clock skew, port skew                                    37.0, 10.9 ps
+DRC violations, router violations       0, 0             0, 0
+Line and branch coverage                                 99.7%, 99.4%
+Mutants caught, all and control                          28 of 30,
+                                                         19 of 20
+======================================  ===============  ===============
+
+The top was then started on this tile's views in the same checkout. When
+this record was written it had passed the clock tree (setup +10.4 ps at
+SS), the func hold stage (hold at FF +7.8 ps, 38,775 cells) and the shift
+hold stage (38,859 cells, 5,440.2 um2), and was routing. The top of the
+repaired RTL is not yet signed off, nor are flat timing and the project's
+scripts run on it. Neither level was built again from a clean clone on
+33ed948.

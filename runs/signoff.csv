@@ -1,18 +1,18 @@
 name,figure,value
 chest_tile,bench_cycles,14506
 chest_tile,bench_segment_cycles,3004
-chest_tile,cell_area_um2,7623.23
+chest_tile,cell_area_um2,7677.23
 chest_tile,core_area_um2,19522.7
 chest_tile,die_area_um2,20143.5
 chest_tile,excepted_endpoints,0
 chest_tile,exceptions,4
-chest_tile,hold_slack_ns,0.004782
+chest_tile,hold_slack_ns,0.005409
 chest_tile,period_ns,0.941
-chest_tile,power_mw,78.4882
-chest_tile,setup_slack_ns,0.010966
-chest_tile,synth_cells,51193
+chest_tile,power_mw,78.5667
+chest_tile,setup_slack_ns,0.010067
+chest_tile,synth_cells,51422
 chest_tile,timed_endpoints,31898
-chest_tile,wire_length_um,317529
+chest_tile,wire_length_um,332930
 chest_top,bench_cycles,14506
 chest_top,bench_segment_cycles,3004
 chest_top,cell_area_um2,5653.42

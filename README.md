@@ -128,6 +128,22 @@ leaf buffer; and the post-route repair's slew margin, which had cost
   the 288 ps aimed at (TT and FF within it); the clean release run,
   `make tile-paths` and `signoff run --release` have not been run on
   the new flow.
+- The RTL of a87b1c7 takes a profile clear at any time outside a profile
+  update (from the segment's first tap power beat to its last profile
+  write), and starts a block whose first beat cut the one before short
+  only once `CTRL.configured` is set; five testbench cases show both, and
+  fail on the RTL before (runs/clear_and_restart.rst). The tile is built
+  again on it, with the outline held at the frozen 116.208 x 173.340 um
+  and a post-route slew ECO, and gives SIGNOFF PASS (28 checks, setup
+  +10.1 ps at SS, hold +5.4 ps at FF, development checkout at 33ed948's
+  flow, not a clean clone). The top is not yet rebuilt to GDS and signed
+  off on this RTL, so the design at the head of main is not signed off at
+  the top (signoff/pending, `top_rebuild`); the top figures above are of
+  the RTL before the repair.
+- The testbench's drain-rate check holds every segment sent with
+  `det_ready` high to 126 cycles, while the Interface Datasheet, section
+  4.2, allows 127 when the first beat waited behind a held beat; no run
+  meets that case.
 - The memories have typical-only views and no layout.
 
 ## Building and testing

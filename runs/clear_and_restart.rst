@@ -316,8 +316,12 @@ Mutants caught, all and control                          28 of 30,
 
 The top was then started on this tile's views in the same checkout. When
 this record was written it had passed the clock tree (setup +10.4 ps at
-SS), the func hold stage (hold at FF +7.8 ps, 38,775 cells) and the shift
-hold stage (38,859 cells, 5,440.2 um2), and was routing. The top of the
-repaired RTL is not yet signed off, nor are flat timing and the project's
-scripts run on it. Neither level was built again from a clean clone on
-33ed948.
+SS), the func hold stage (hold at FF +7.8 ps, 38,775 cells), the shift hold
+stage (38,859 cells, 5,440.2 um2) and routing (0 router violations, 39,088
+cells, 5,471.5 um2, setup -1.4 ps and func hold -9.7 ps at SS on the
+extracted wires), and its threshold ECO had taken setup at SS to +10.3 ps
+with func hold at SS still -8.8 ps. The repair stage, which repairs hold
+in the shift mode, was running. The top of the repaired RTL is not yet
+signed off, nor are flat timing and the project's scripts run on it, and
+the func hold miss at SS after routing is not yet explained. Neither level
+was built again from a clean clone on 33ed948.

@@ -116,7 +116,16 @@ $(TOP_BUILD)/5_setup.odb: $(TOP_BUILD)/5_setup.sha256
 	$(call run_stage,$(@D)/5_setup_apply.log,flow/top/5_setup_apply.tcl)
 	cat $(@D)/5_setup.rpt
 
-$(TOP_BUILD)/6_final.sha256: $(TOP_BUILD)/5_setup.odb FORCE
+# Tile clock rows balanced and the last hold misses mended on the routed
+# wires, by flavour swaps alone (see flow/top/5_balance.tcl).
+$(TOP_BUILD)/5_balance.sha256: $(TOP_BUILD)/5_setup.odb $(TOP_BLOCK_VIEWS) FORCE
+	$(call content_stamp,$(call stage_inputs,$< $(TOP_BUILD)/5_setup_before.spef $(TOP_BLOCK_VIEWS),flow/top/5_balance.tcl,$(TOP_CONSTRAINTS)))
+
+$(TOP_BUILD)/5_balance.odb: $(TOP_BUILD)/5_balance.sha256
+	$(call run_stage,$(@D)/5_balance.log,flow/top/5_balance.tcl)
+	cat $(@D)/5_balance.rpt
+
+$(TOP_BUILD)/6_final.sha256: $(TOP_BUILD)/5_balance.odb FORCE
 	$(call content_stamp,$(call stage_inputs,$<,flow/top/6_finish.tcl,))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.sha256
@@ -197,7 +206,7 @@ route-tile:  $(TILE_BUILD)/5_eco.odb
 finish-tile: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
 views-tile:  $(HANDOFF_FILES)
 cts-top:     $(TOP_BUILD)/4_shift.odb
-route-top:   $(TOP_BUILD)/5_setup.odb
+route-top:   $(TOP_BUILD)/5_balance.odb
 finish-top:  $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.spef
 
 # ----------------------------------------------------------------------------

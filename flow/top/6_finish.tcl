@@ -5,7 +5,7 @@
 source [file dirname [info script]]/../backend_common.tcl
 
 set build_dir $::env(TOP_BUILD)
-read_db $build_dir/5_setup.odb
+read_db $build_dir/5_balance.odb
 
 # ----------------------------------------------------------------------------
 # Old scan output drivers

@@ -159,7 +159,7 @@ installed; the model and its case generator use the Python standard library.
 | `make synth-tile`, `make synth-top` | Synthesis of each level into `build/LEVEL/1_synth.v` |
 | `make place-tile`, `make place-top` | Floorplan, power grid, scan flops and placement |
 | `make abstract-tile` | The placed tile's LEF and its SS and FF Liberty views |
-| `make finish-tile views-tile`, `make finish-top` | Clock tree, routing, repair, cleanup routing and setup ECO (top), filler and GDS of each level, and the tile's hand-off views |
+| `make finish-tile views-tile`, `make finish-top` | Clock tree, routing, repair, cleanup routing, setup ECO and, at the top, the tile clock row balance and last hold swaps (`5_balance`), filler and GDS of each level, and the tile's hand-off views |
 | `make handoff` | Every hand-off view and the GDS of both levels from the final databases, and the list of them in `build/handoff.txt` |
 | `make check-tile-liberty`, `make check-top-liberty` | Each level's Liberty views against the level's own timing, port by port, in func and shift, setup and hold at SS and TT, hold at FF |
 | `make pictures` | Placement pictures of both levels and the finished top under `runs/` |

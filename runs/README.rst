@@ -381,3 +381,19 @@ own wire estimates.
      -
      - 0
      - 7677.2
+   * - chest_top on the tile of a87b1c7, development checkout at 6f32457's flow: sign-off stopped after slack failed (hold at FF on nine u_tile_2 outputs), flat setup at SS -18.5 ps into u_tile_6 from the tile clock rows (clear_and_restart)
+     - 6 sign-off (top, stopped)
+     - -18.5 (flat, into u_tile_6)
+     - 0 (sign-off)
+     - -3.2 (FF, sign-off)
+     - 0
+     - 0
+     - 5486.4
+   * - chest_top on the tile of a87b1c7 with 5_balance (tile clock rows and hold by LVT-to-RVT swaps), development checkout at 37318b6's flow: SIGNOFF PASS with --record, 29 checks; flat timing and every project script pass (clear_and_restart)
+     - 6 sign-off (top)
+     - 0.0 (latch); +2.1 (flat, u_tile_3)
+     - 0
+     - +1.3 (FF, shift)
+     - 0
+     - 0
+     - 5486.4

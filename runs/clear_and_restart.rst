@@ -314,14 +314,131 @@ Mutants caught, all and control                          28 of 30,
                                                          19 of 20
 ======================================  ===============  ===============
 
-The top was then started on this tile's views in the same checkout. When
-this record was written it had passed the clock tree (setup +10.4 ps at
-SS), the func hold stage (hold at FF +7.8 ps, 38,775 cells), the shift hold
-stage (38,859 cells, 5,440.2 um2) and routing (0 router violations, 39,088
-cells, 5,471.5 um2, setup -1.4 ps and func hold -9.7 ps at SS on the
-extracted wires), and its threshold ECO had taken setup at SS to +10.3 ps
-with func hold at SS still -8.8 ps. The repair stage, which repairs hold
-in the shift mode, was running. The top of the repaired RTL is not yet
-signed off, nor are flat timing and the project's scripts run on it, and
-the func hold miss at SS after routing is not yet explained. Neither level
-was built again from a clean clone on 33ed948.
+The top was then built on this tile's views in the same checkout, at
+6f32457's flow. Its stage reports are the following; hold is the func
+mode's unless the row says otherwise.
+
+=================================  ===========  ===================  =====================
+Stage                              Setup at SS  Hold                 Cells, area
+=================================  ===========  ===================  =====================
+Clock tree (``4_cts``)             +10.4 ps
+Func hold (``4_hold``)                          +7.8 ps at FF        38,775
+Shift hold (``4_shift``)                                             38,859, 5,440.2 um2
+Routing (``5_route``)              -1.4 ps      -9.7 ps at SS        39,088, 5,471.5 um2
+Threshold ECO (``5_eco``)          +10.3 ps     -8.8 ps at SS
+Repair (``5_fix``, shift mode)                  +8.6 ps at SS,       39,290, 5,486.4 um2
+                                                +2.2 ps at FF
+Cleanup and setup (``5_setup``)    +17.6 ps     +11.6 ps at SS,      39,290, 5,486.4 um2
+                                                -3.2 ps at FF
+=================================  ===========  ===================  =====================
+
+The func hold miss at SS after routing is hold on clk-domain registers,
+which the repair stage reads in the shift mode: both modes count from the
+same tree with min budgets of 0. ``5_fix`` read it as -9.9 ps at SS before
+its repair and +8.6 ps after, and ``5_setup`` read the func mode at SS as
++11.6 ps. The stage made no swap, since setup at SS was already 17.6 ps.
+
+Sign-off of that top (``signoff run --record``) failed ``slack``: hold at
+FF of -3.2 ps in func and shift on nine endpoints, all from
+``u_tile_2/out_data`` to ``u_result_collector.entry_data`` (a tile output,
+an AO22x1 and an OR4x1). The checks that ran before it was stopped, once
+the cause was found, passed: lock, size, design, structure, equiv, bench,
+coverage, rtl, gatesim, mutants, lvs, crossings, parasitics, electrical,
+corners, power, grid, placement and macros. Flat timing (``make
+flat-timing``) failed in two places:
+
+- setup at SS of -18.5 ps from ``u_spine_station`` into ``u_tile_6``
+  (``out_ready``; -14.4 ps on ``cfg_*``, and +15.6 ps into ``u_tile_7``);
+- hold at FF of -0.3 ps, in func and shift, on one scan path inside the
+  spine (``bus_data[71]`` to the SI of ``bus_data[64]``).
+
+Both come from clock arrival, not from the repaired RTL. The tile clock
+trunk of ``4_cts`` gives each pair of tiles a row buffer and balances the
+four rows with delay buffers on placement estimates; its report read the
+rows' clock pins within 9 ps at SS (444.3 to 453.3 ps). On the routed
+wires the far row, which alone passes the trunk's whole length, reached
+its pins 50.7 ps before the near row, and the second and third rows 10.0
+and 20.0 ps before it. Flat timing read the mean flop arrival of
+``u_tile_6`` and ``u_tile_7`` as 643 ps at SS against 694 ps for
+``u_tile_0``, so the spine-to-tile paths of the far row lost their setup,
+while the port budgets assume a shared mean arrival. ``u_tile_2``, in the
+second row, launched early, which cost the hold of its outputs.
+
+The top's new stage ``5_balance`` (flow/top/5_balance.tcl) mends both on
+the routed database by flavour swaps alone, which keep every wire:
+
+- Rows. Each tile trunk buffer whose rows all reach their tiles more than
+  5 ps before the latest row goes from LVT to RVT, the one that serves the
+  most such rows first. Five swaps (``tile_clock_trunk_1`` above the
+  second to fourth rows, ``tile_clock_trunk_3`` above the third and
+  fourth, and ``tile_clock_trunk_5``, ``tile_clock_trunk_6`` and
+  ``tile_clock_row_3`` on the fourth row's own branch) took the rows to
+  within 2.1 ps at SS.
+- Hold. Each LVT cell on the worst hold path of an endpoint under 7 ps at
+  FF goes to RVT unless a path through it, into it or out of it then has
+  less than 30 ps of setup at SS. The floor is ``5_setup``'s; the margin
+  covers the 11 to 17 ps by which the tile's views read tile-to-spine
+  setup better than flat timing (run record Tile and Spine Paths).
+
+A first version of the stage judged a register's setup on its outputs
+alone. It swapped the register that captures ``u_tile_3/in_ready`` to
+RVT, and flat timing then read that path at -5.3 ps of setup at SS. The
+stage now counts a register's captured paths too, and the build below is
+of that version. Its hold swaps are 121 registers and 17 OR4x1 (the list
+is ``build/chest_top/5_balance.swaps``):
+
+=================================  ===========  ===================  =====================
+Stage                              Setup at SS  Hold at FF           Cells, area
+=================================  ===========  ===================  =====================
+``5_balance`` before               +17.6 ps     -3.2 ps
+Rows: 5 trunk buffers to RVT       0.0 ps (*)   -0.3 ps
+Hold: 138 cells to RVT (5 back)    0.0 ps (*)   +2.4 ps              39,290, 5,486.4 um2
+=================================  ===========  ===================  =====================
+
+(*) The worst setup is a scan lockup latch in the func mode,
+``scan_lockup_tile_7``, which borrows 20.6 ps; the latch passes data
+only in the shift mode, where setup has a 4 ns budget, and flat timing
+leaves the latches' D out of the func mode.
+
+``signoff run --record signoff/chest_top.toml`` on the finished top gave
+SIGNOFF PASS with 29 checks (lock compared, ``levels`` reading the tile's
+PASS above), and renewed the top rows of runs/signoff.csv. ``make
+flat-timing`` passed in all eight contexts, as did every other project
+script of ``make signoff``, run one by one on the same build. The
+following table gives the figures.
+
+======================================  ======================================
+Figure                                  Top of a87b1c7
+======================================  ======================================
+Die                                     304.776 x 709.560 um
+Cells, cell area                        39,290, 5,486.4 um2
+Setup at SS (sign-off)                  0.0 ps at ``scan_lockup_tile_7``,
+                                        which borrows in the func mode
+Setup at TT (sign-off)                  +59.7 ps
+Hold at FF (sign-off)                   +2.4 ps func, +1.3 ps shift
+                                        (``s_axi_wdata[20]``)
+Hold at SS (sign-off)                   +11.6 ps
+Flat setup at SS, worst context         +2.1 ps (``u_tile_3/in_ready``
+                                        to the link dispatcher)
+Flat hold at FF, top's own paths        +2.4 ps func, +1.4 ps shift
+Flat, inside every tile                 setup +22.7 ps at SS,
+                                        hold +5.4 ps at FF
+Power (workload)                        645.3 mW
+Static IR drop, top share               1.08% VDD, 1.25% VSS
+DRC violations, router violations       0, 0
+View checks                             LIBERTY CHECK PASS, 3,250 tile and
+                                        7,150 top port checks, none outside
+Scan shift                              SCAN PASS at both levels: 4 chains,
+                                        7,588 flops (tile); 8 chains,
+                                        65,727 flops (top)
+SLVT share                              1.11% top
+======================================  ======================================
+
+The rest of ``make signoff`` also passed on this checkout: ``make xcheck``
+(no unknown control output in 4,112 cycles), ``make latency``,
+``make check-floorplan``, ``make slvt-tile`` and ``make ir-shares`` (sums 1.55% VDD and 1.65% VSS of
+3%). Neither level was built again from a clean clone on the final flow,
+and ``signoff run --release`` was not run. The thinnest margins are those
+of the table: hold at FF of 1.3 ps in sign-off and setup of 2.1 ps in flat
+timing on ``u_tile_3/in_ready``, whose tile moved 9.8 ps later with its
+row.

@@ -132,14 +132,23 @@ leaf buffer; and the post-route repair's slew margin, which had cost
   update (from the segment's first tap power beat to its last profile
   write), and starts a block whose first beat cut the one before short
   only once `CTRL.configured` is set; five testbench cases show both, and
-  fail on the RTL before (runs/clear_and_restart.rst). The tile is built
-  again on it, with the outline held at the frozen 116.208 x 173.340 um
-  and a post-route slew ECO, and gives SIGNOFF PASS (28 checks, setup
-  +10.1 ps at SS, hold +5.4 ps at FF, development checkout at 33ed948's
-  flow, not a clean clone). The top is not yet rebuilt to GDS and signed
-  off on this RTL, so the design at the head of main is not signed off at
-  the top (signoff/pending, `top_rebuild`); the top figures above are of
-  the RTL before the repair.
+  fail on the RTL before (runs/clear_and_restart.rst). Both levels are
+  built again on it and signed off, in the development checkout, not from
+  a clean clone: the tile with the outline held at the frozen 116.208 x
+  173.340 um and a post-route slew ECO (SIGNOFF PASS, 28 checks, setup
+  +10.1 ps at SS, hold +5.4 ps at FF, 33ed948's flow), and the top on that
+  tile's views with the new stage `5_balance` (SIGNOFF PASS, 29 checks,
+  hold at FF +2.4 ps func and +1.3 ps shift, 37318b6's flow). `5_balance`
+  balances the tile clock rows on the routed wires, where the far row
+  reached its tiles 50.7 ps early and flat setup into `u_tile_6` read
+  -18.5 ps, and mends the last hold misses at FF (-3.2 ps on nine
+  `u_tile_2` outputs), by LVT-to-RVT swaps alone. Flat timing and every
+  project script pass on that build; flat setup at SS is thinnest on
+  `u_tile_3/in_ready` (+2.1 ps). `signoff/pending` is empty. The figures
+  in the targets table above stay release 1.1's; those of the head of
+  main are in runs/clear_and_restart.rst, section 4, and runs/signoff.csv.
+  Open: the clean-clone `make signoff` and `signoff run --release` on this
+  flow.
 - The testbench's drain-rate check holds every segment sent with
   `det_ready` high to 126 cycles, while the Interface Datasheet, section
   4.2, allows 127 when the first beat waited behind a held beat; no run

@@ -437,8 +437,11 @@ SLVT share                              1.11% top
 The rest of ``make signoff`` also passed on this checkout: ``make xcheck``
 (no unknown control output in 4,112 cycles), ``make latency``,
 ``make check-floorplan``, ``make slvt-tile`` and ``make ir-shares`` (sums 1.55% VDD and 1.65% VSS of
-3%). Neither level was built again from a clean clone on the final flow,
-and ``signoff run --release`` was not run. The thinnest margins are those
+3%). ``signoff run --release``, each level in an output folder of its
+own, then passed at both levels on the same build: the tile with 29
+checks and the top with 30, the record check comparing the figures with
+runs/signoff.csv. Neither level was built again from a clean clone on the
+final flow. The thinnest margins are those
 of the table: hold at FF of 1.3 ps in sign-off and setup of 2.1 ps in flat
 timing on ``u_tile_3/in_ready``, whose tile moved 9.8 ps later with its
 row.

@@ -147,7 +147,8 @@ leaf buffer; and the post-route repair's slew margin, which had cost
   `u_tile_3/in_ready` (+2.1 ps). `signoff/pending` is empty. The figures
   in the targets table above stay release 1.1's; those of the head of
   main are in runs/clear_and_restart.rst, section 4, and runs/signoff.csv.
-  Open: the clean-clone `make signoff` and `signoff run --release` on this
+  `signoff run --release` then passed at both levels on the same build
+  (tile 29 checks, top 30). Open: the clean-clone `make signoff` on this
   flow.
 - The testbench's drain-rate check holds every segment sent with
   `det_ready` high to 126 cycles, while the Interface Datasheet, section
